@@ -1,0 +1,102 @@
+Snakefly-RCC integration notes
+==============================
+
+Snakefly-RCC is a flat hard block, one in each port of the switch, placed between the port's ingress buffer on its west edge and the crossbar port on its east edge. The first floorplan makes it 114 x 228 um, with west and east as the long edges, and the first synthesis fixes the final size. This first version gives the rules that the chip must keep at the block's pins. What the block does at its ports is in the Snakefly-RCC interface note, and its internals are in the Snakefly-RCC specification.
+
+Clock
+-----
+
+- The block has one clock pin, ``clk``, on the north edge.
+- In functional operation ``clk`` runs at 900 MHz (1.111 ns).
+- In scan shift the chip's clock controller drives the 100 MHz shift clock on the same pin. It is asynchronous to the functional clock, and the controller must switch between the two without a glitch.
+- The block's constraints reserve 30 ps of setup and 8 ps of hold uncertainty on ``clk``. The chip's jitter and clock uncertainty at the pin must fit inside them.
+- Port budgets count from the mean clock arrival at the block's port registers. The block's Liberty view gives that latency, and the chip balances the clocks of the port logic and the crossbar port to it.
+
+Reset
+-----
+
+- ``rst_n`` is active low and asynchronous at the pin, on the north edge. The block synchronizes it with two flops, so its internal reset ends 2 or 3 edges after the pin rises. The least low time is given in the Snakefly-RCC specification, section Reset, and ``clk`` must run while ``rst_n`` is low.
+- The crossbar port is reset together with the block. A reset of the block alone is not supported.
+- The internal resets of the block and of the crossbar port must end within 16 cycles of each other.
+- Each side grants its initial credits 16 cycles after its own reset ends, so the credits never reach a side that is still in reset.
+- ``in_ready`` stays low for 4096 cycles (4.6 us) after the block's reset ends. The port's ingress buffer must hold its requests for that long.
+- The crossbar port must not deliver a result later than 4096 cycles after the block's reset ends for any request sent before the reset. The block drops results in those cycles, but a later one could meet a list ID that has been reused. The simplest way to meet this rule is for the crossbar port to discard, at its own reset, every result of an earlier request.
+
+Credits
+-------
+
+Both crossbar channels use credits, one credit for each cycle in which the credit pin is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credits
+     - Pin
+     - Granted by
+     - Number
+     - Rate
+   * - request credits
+     - ``xreq_credit``
+     - crossbar port
+     - at most 63 outstanding
+     - The block sends a flit two cycles after a credit pulse. For one flit per cycle the crossbar port must keep as many credits outstanding as the cycles of its credit loop, from a flit leaving the block to its credit reaching the block, plus 2.
+   * - result credits
+     - ``xret_credit``
+     - block
+     - 8
+     - The block returns a credit two cycles after each result, accepted or dropped. For one result per cycle the crossbar port must send a result within 6 cycles of receiving a credit. The block holds credits back for a while when further members of a list wait (Snakefly-RCC interface note, section Responses).
+
+Pins
+----
+
+West and east pins are on M4, north and south pins on M5. Budgets are the outside delays that the block is timed with, counted from the mean clock arrival at its port registers, with a minimum of 0. Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 4 fF, so the chip places a driver of at least that strength at each input and a register or buffer close to each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Input budget (ps)
+     - Output budget (ps)
+   * - west, north half
+     - ``in_valid``, ``in_flit``, ``in_ready``
+     - 400
+     - 420
+   * - west, south half
+     - ``rsp_valid``, ``rsp_flit``, ``rsp_ready``
+     - 400
+     - 420
+   * - east, north half
+     - ``xreq_valid``, ``xreq_flit``, ``xreq_credit``
+     - 560
+     - 580
+   * - east, south half
+     - ``xret_valid``, ``xret_flit``, ``xret_credit``
+     - 560
+     - 580
+   * - north, middle
+     - ``clk``, ``rst_n``
+     -
+     -
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift mode only
+     - shift mode only
+
+The request path runs along the north of the block and the return path along the south, so the port logic and the crossbar port should face the matching halves.
+
+Power
+-----
+
+- The supply pins are the M9 straps of the block's VDD and VSS mesh.
+- The block's static IR drop is judged with feed points at a 50 um bump pitch on M9, VDD and VSS alternating, and is held within 3% per rail from those points inward. The chip's own drop up to the M9 pins adds to it and must be budgeted at chip level.
+- Each of the 17 macros is counted as 1.8 mW in that analysis.
+- The block uses every metal layer up to M9. Signals stay on M1 to M7 and M7 to M9 carry its supply mesh, so no chip routing may cross the block.
+
+Scan
+----
+
+- The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop (about 607 flops each, 6.1 us per load at 100 MHz).
+- ``scan_en`` is high during shift and must be low in functional operation. It is also the test enable of every clock gate.
+- State after shift is undefined, so the block must be reset before functional use.
+- The 17 macros are not on the chains and have no test mode.

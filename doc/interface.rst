@@ -1,0 +1,254 @@
+Snakefly-RCC interface
+======================
+
+Snakefly-RCC sits between one port of the switch and the crossbar. It accepts one request per cycle from the port's ingress buffer, merges fetch-and-add requests that share a destination and an address during a combine window, sends one merged add per list to the crossbar, and splits each returned value into one response per member. This note gives everything that is visible at the ports and registers, so that a testbench can be written from it alone. The internal pipeline and the derivation of its sizes are in the Snakefly-RCC specification.
+
+Cycles are counted in rising edges of ``clk``. A transfer on a valid/ready channel takes place at an edge where both valid and ready are high. Unless stated, "cycle N" of a request is the edge at which it is transferred on the ingress channel.
+
+Ports
+-----
+
+Every output is driven from a register. No input reaches an output through logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 900 MHz; in scan shift the 100 MHz shift clock arrives on the same pin
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - reset, active low, asynchronous at the pin, synchronized inside
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable and test enable of every clock gate; held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - south
+     - scan chains, connected after synthesis
+   * - ``in_valid``, ``in_flit``, ``in_ready``
+     - in, in, out
+     - 1, 160, 1
+     - west
+     - requests and configuration packets from the ingress buffer
+   * - ``rsp_valid``, ``rsp_flit``, ``rsp_ready``
+     - out, out, in
+     - 1, 96, 1
+     - west
+     - responses to the port
+   * - ``xreq_valid``, ``xreq_flit``, ``xreq_credit``
+     - out, out, in
+     - 1, 160, 1
+     - east
+     - merged and single requests to the crossbar, one credit per ``xreq_credit`` cycle
+   * - ``xret_valid``, ``xret_flit``, ``xret_credit``
+     - in, in, out
+     - 1, 96, 1
+     - east
+     - results from the crossbar, one credit returned per ``xret_credit`` cycle
+
+Flit formats
+------------
+
+Request flit (``in_flit`` and ``xreq_flit``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - operand
+   * - 111:64
+     - address (byte address)
+   * - 115:112
+     - opcode
+   * - 127:116
+     - tag
+   * - 139:128
+     - source
+   * - 151:140
+     - destination
+   * - 159:152
+     - reserved, ignored on ``in_flit``, zero on ``xreq_flit``
+
+Response flit (``rsp_flit``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - value
+   * - 75:64
+     - tag of the request
+   * - 87:76
+     - source of the request
+   * - 91:88
+     - opcode of the request
+   * - 95:92
+     - zero
+
+Result flit (``xret_flit``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - value fetched at the destination
+   * - 70:64
+     - list ID, the low 7 bits of the tag sent on ``xreq_flit``
+   * - 95:71
+     - ignored
+
+Opcodes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Handling
+   * - ``4'h2``
+     - fetch-and-add
+     - combinable
+   * - ``4'h3``
+     - reserved for the B stepping's saturating add
+     - decoded with ``4'h2`` (the low bit is a don't-care), so it is combined as fetch-and-add
+   * - ``4'hE``
+     - configuration write
+     - writes a register, no response
+   * - ``4'hF``
+     - configuration read
+     - one response carrying the register
+   * - any other
+     - load, store, swap and the rest
+     - single, forwarded unchanged apart from tag, source and reserved bits
+
+A request is combinable when its opcode is ``4'h2`` or ``4'h3``, its address is 8-byte aligned (``address[2:0] = 0``), and the enable of its destination class (``destination[11:8]``) is set. Every other request that is not a configuration packet is single. Its key is the destination and ``address[47:3]``.
+
+Configuration registers
+-----------------------
+
+A configuration packet selects a register with ``address[5:3]``. Destination and the other address bits are ignored. A write takes its data from the operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - ``WINDOW``
+     - read/write
+     - 16
+     - combine window in cycles, bits 6:0; a written value below 8 is stored as 8 and one above 64 as 64 (only operand bits 6:0 are taken, so a write of 200 stores 64 because 200 mod 128 is 72)
+   * - 1
+     - ``ENABLE``
+     - read/write
+     - ``16'hFFFF``
+     - bit n enables combining for destination class n, bits 15:0
+   * - 2
+     - ``STATUS``
+     - read only
+     - 0
+     - bit 0 is reserved for the B stepping's sticky error flag and reads 0; other bits read 0
+   * - 3 to 7
+     - none
+     - read only
+     - 0
+     - read as 0, writes ignored
+
+Configuration packets stay in order with requests. A write acts on every request accepted after it and on none accepted before it. A read returns the values written by every packet accepted before it. Its response carries the packet's source, tag and opcode. Writes and reads to registers 3 to 7 behave as stated and raise no error.
+
+Combining
+---------
+
+Requests to one key are gathered in a list. Each list has a list ID (0 to 127) and a first member, whose transfer cycle ``F`` opens the list. A combinable request ``R`` transferred in cycle ``C`` with window ``W`` in force (the ``WINDOW`` value after every configuration write accepted before ``R``) is handled as follows:
+
+1. It joins the list open for its key if ``C - F < W`` and none of the exceptions below applies. A member's position in the list is its join order, which is its ingress order.
+2. Otherwise it opens a new list for its key, with itself as the first member.
+3. It is single instead when the exceptions below leave no list for it.
+
+Exceptions, each caused by resources inside the block:
+
+- Full set. Keys fall into 128 sets by ``destination[6:0] ^ address[9:3]``, and a set holds four lists that are open or waiting to close. A request that would open a list in a full set is single.
+- Empty slot pool. The wait list has 384 pool slots. An open list holds one pool slot for its next member. A request that finds no free pool slot, counting the slots claimed by the two requests ahead of it, is single. The join that takes the last free slot closes its list, so the next request to that key opens a new list or is single.
+- Forced close. Each way has one accumulator read port, shared by all 128 sets. A close that has waited 16 cycles for the port of its way takes it, and a request that would join a list in that way, in any set, in that cycle is single.
+- Expired list. A request whose key matches an open list with ``C - F >= W`` closes that list and opens a new one. One key never has two open lists.
+
+A list closes when the window ends (``C - F >= W`` for the current cycle and window) or for one of the exceptions above. Every list sends exactly one merged add, even a list of one member. Whether a request joins a list that expired under a smaller window and would pass the age test under a larger window written since is free: it may join, or the list may already have closed and the request opens a new one. This happens only when a configuration write raises the window while lists are open.
+
+Crossbar requests
+-----------------
+
+The crossbar flit of a list (merged add) carries the key's destination, the address ``{address[47:3], 3'b000}``, opcode ``4'h2``, the sum of all members' operands modulo 2\ :sup:`64` as operand, source 0, reserved bits 0 and the tag ``{5'b0, ID}``.
+
+The crossbar flit of a single request carries its destination, address, opcode and operand unchanged, source 0, reserved bits 0 and the tag ``{5'b0, ID}``. A single request holds a list ID of its own.
+
+An ID is held from the cycle its list opens (or its single request is accepted) until the last response of the list has been sent. No two requests outstanding at the crossbar share an ID.
+
+Merged adds and single requests leave in the order in which lists close and singles pass the pipeline. That order is free for the testbench.
+
+Responses
+---------
+
+Every request that is not a configuration write gets exactly one response, unless a reset intervenes.
+
+- The member at position ``k`` (from 0) of a list gets the fetched value plus the sum of the operands of members 0 to ``k - 1``, modulo 2\ :sup:`64`. The first member gets the fetched value. This is the combining rule of The NYU Ultracomputer (Gottlieb and others, 1982), section 3.1.3: the values returned for one address are those of a serial order of all the adds, in which the members of one list are consecutive and in join order.
+- A single request gets the fetched value.
+- A configuration read gets the register's contents.
+
+The members of one list are answered in join order. Responses of different lists, single requests and configuration reads may interleave in any order. Requests to one address that are not in one list (a single request, a request after a close, a request in a full set) reach the crossbar in any order.
+
+First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is high from ``A`` on, and no first response of an earlier result is still waiting, the first member's response is transferred no later than edge ``A + 8``.
+
+Further members are not starved. When a member other than the first of a list has waited 32 cycles while first responses took the channel, the block withholds return credits until such a member has been sent, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results.
+
+Flow control
+------------
+
+Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. The block never stalls a request once accepted. ``in_ready`` is low when a request accepted now might find no free list ID, no free egress entry or, for a configuration read, no free response entry, counting the claims of the requests already accepted.
+
+Responses. Once ``rsp_valid`` is high it stays high, with ``rsp_flit`` unchanged, until the transfer.
+
+Crossbar requests. The block holds a count of crossbar credits, zero after reset, and adds one for every cycle in which ``xreq_credit`` is high. It sends a flit (``xreq_valid`` high for one cycle) only with a credit, and each flit uses one. The crossbar port must never grant more than 63 credits outstanding.
+
+Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, starting 16 cycles after its reset ends. It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later only while credits are withheld as stated above.
+
+A result is accepted when its list ID has a request outstanding at the crossbar with no result accepted for it yet. Any other result (an ID that is free, a list already being split, a duplicate) is dropped, its credit is returned and no response follows.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flops. The block's internal reset lasts while the synchronized ``rst_n`` is low. In reset:
+
+- ``in_ready``, ``rsp_valid``, ``xreq_valid`` and ``xret_credit`` are low.
+- ``xreq_credit`` and ``xret_valid`` are ignored.
+- Every list ends. Requests accepted before the reset get no response and their merged adds are not sent.
+- The configuration registers return to their reset values.
+
+After the internal reset ends, ``in_ready`` stays low for 4096 cycles, so that no result of a request sent before the reset can meet a list ID reused after it. The crossbar port is reset with the block and must not deliver a result later than 4096 cycles after the block's reset ends (the integration notes state the rule for the chip). Results that arrive in these 4096 cycles are dropped and their credits returned. The block grants its initial 8 result credits 16 cycles after the internal reset ends. The crossbar port must grant its initial request credits no earlier than 16 cycles after its own reset ends, and the two resets must be released within 16 cycles of each other.
+
+Scan shift
+----------
+
+In scan shift ``scan_en`` is high, the shift clock runs at 100 MHz on ``clk``, and 16 chains connect ``scan_in[i]`` to ``scan_out[i]``. The chains hold every flop of the block. State after shift is undefined until a reset.
