@@ -1,0 +1,452 @@
+// Split engine: first member of each returned list, then the walk of its further members.
+module rcc_split
+  import rcc_pkg::*;
+#(
+  parameter int QUEUE_COUNT_WIDTH = 4
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+
+  // ACCEPTED RESULTS
+  input  logic                         accept_valid,
+  input  logic [6:0]                   accept_id,
+
+  // RESPONSE SPACE
+  input  logic [1:0]                   priority_count,
+  input  logic [QUEUE_COUNT_WIDTH-1:0] response_credit,
+  input  logic                         in_ready,
+  output logic                         walk_credit_take,
+  output logic [1:0]                   walk_credit_return,
+
+  // RESPONSES
+  output logic                         first_push_valid,
+  output response_t                    first_push,
+  output logic                         walk_push_valid,
+  output response_t                    walk_push,
+
+  // LIST TABLE
+  output logic [6:0]                   split_read_id,
+  input  logic [8:0]                   split_read_tail,
+  input  logic [8:0]                   split_read_place,
+  output logic                         cursor_valid,
+  output logic [6:0]                   cursor_id,
+  output logic [8:0]                   cursor_slot,
+  output logic [2:0]                   slot_release_valid,
+  output logic [2:0][8:0]              slot_release_index,
+
+  // MEMORY READS
+  output logic                         result_read_enable,
+  output logic [6:0]                   result_read_address,
+  input  logic [63:0]                  result_read_data,
+  output logic [3:0]                   member_read_enable,
+  output logic [3:0][6:0]              member_read_address,
+  input  logic [3:0][63:0]             member_read_data,
+  output logic [3:1]                   prefix_read_enable,
+  output logic [6:0]                   prefix_read_address,
+  input  logic [3:1][63:0]             prefix_read_data
+);
+
+  // FIRST MEMBER PATH
+  logic [LIST_COUNT-1:0] first_pending;
+  logic        first_found;
+  logic [6:0]  first_index;
+  logic [6:0]  first_pointer;
+  logic        first_issue;
+  logic        fp1_valid;
+  logic [6:0]  fp1_id;
+  logic [8:0]  fp1_tail;
+  logic [8:0]  first_link;
+  logic        first_last;
+  logic        first_clock;
+  logic        fp1_clock;
+  logic        fp1_valid_clock;
+
+  // WALK OF FURTHER MEMBERS
+  logic [LIST_COUNT-1:0] walk_pending;
+  logic        walk_found;
+  logic [6:0]  walk_index;
+  logic [6:0]  walk_pointer;
+  logic        walk_denied;
+  logic [6:0]  walk_id;
+  logic [8:0]  walk_tail;
+  logic [63:0] walk_value;
+  logic        saved_valid;
+  logic [8:0]  saved_slot;
+  logic [1:0]  held_credit;
+  logic        has_work;
+  logic        continue_list;
+  logic        in_progress;
+  logic        start_possible;
+  logic        walk_start;
+  logic        walk_issue;
+  logic [8:0]  issue_slot;
+  logic        walk_clock;
+  logic        list_clock;
+  logic        value_clock;
+
+  // W1 AND W2 REGISTERS
+  logic        w1_valid;
+  logic [8:0]  w1_slot;
+  logic        w1_first;
+  logic [6:0]  w1_id;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] w1_member;     // member word in bits 36:0
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] w1_prefix;
+  logic [8:0]  w1_link;
+  logic        w1_last;
+  logic [63:0] w1_value;
+  logic        w2_valid;
+  logic [63:0] w2_value;
+  logic [63:0] w2_prefix;
+  logic [3:0]  w2_opcode;
+  logic [11:0] w2_source;
+  logic [11:0] w2_tag;
+  logic        w2_last;
+  logic [8:0]  w2_slot;
+  logic [8:0]  w2_link;
+  logic [6:0]  w2_id;
+  logic        w1_clock;
+  logic        w1_valid_clock;
+  logic        w2_clock;
+  logic        w2_valid_clock;
+
+  // FIRST MEMBER CHOICE
+  rcc_round_robin #(
+    .WIDTH (LIST_COUNT)
+  ) u_first_pick (
+    .request (first_pending),
+    .pointer (first_pointer),
+    .found   (first_found),
+    .index   (first_index)
+  );
+
+  // The priority buffer holds three, so an issue now always finds room two cycles later
+  // A walk start refused last cycle gets the result port once, which delays a first member by one cycle at most
+  assign first_issue = first_found & ((3'(priority_count) + 3'(fp1_valid)) <= 3'd2) & ~walk_denied;
+
+  for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_first_pending
+    logic pending_clock;
+
+    rcc_clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    ((accept_valid & (accept_id[6:5] == 2'(group))) | (first_issue & (first_index[6:5] == 2'(group))) | reset),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clock)
+    );
+
+    logic [31:0] pending_q;
+
+    always_ff @(posedge pending_clock) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (reset) begin
+          pending_q[bit_index] <= 1'b0;
+        end else if (accept_valid && accept_id == 7'(group*32 + bit_index)) begin
+          pending_q[bit_index] <= 1'b1;
+        end else if (first_issue && first_index == 7'(group*32 + bit_index)) begin
+          pending_q[bit_index] <= 1'b0;
+        end
+      end
+    end
+
+    assign first_pending[group*32 +: 32] = pending_q;
+  end
+
+  rcc_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    if (reset) begin
+      first_pointer <= 7'd0;
+    end else begin
+      first_pointer <= first_index + 7'd1;
+    end
+  end
+
+  // SHARED READS OF THE RESULT STORE AND THE LIST TABLE
+  assign split_read_id = first_issue ? first_index : walk_index;
+  assign result_read_enable = first_issue | walk_start;
+  assign result_read_address = split_read_id;
+
+  // FP1 REGISTER
+  rcc_clock_gate u_fp1_valid_gate (
+    .clk       (clk),
+    .enable    (first_issue | fp1_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (fp1_valid_clock)
+  );
+
+  always_ff @(posedge fp1_valid_clock) begin
+    if (reset) begin
+      fp1_valid <= 1'b0;
+    end else begin
+      fp1_valid <= first_issue;
+    end
+  end
+
+  rcc_clock_gate u_fp1_gate (
+    .clk       (clk),
+    .enable    (first_issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (fp1_clock)
+  );
+
+  always_ff @(posedge fp1_clock) begin
+    fp1_id <= first_index;
+    fp1_tail <= split_read_tail;
+  end
+
+  // FIRST RESPONSE
+  assign first_link = member_read_data[0][8:0];
+  assign first_last = first_link == fp1_tail;
+
+  assign first_push_valid = fp1_valid;
+  assign first_push.release_list = first_last;
+  assign first_push.list_id = fp1_id;
+  assign first_push.opcode = member_read_data[0][12:9];
+  assign first_push.tag = member_read_data[0][24:13];
+  assign first_push.source = member_read_data[0][36:25];
+  assign first_push.value = result_read_data;
+
+  assign cursor_valid = fp1_valid & ~first_last;
+  assign cursor_id = fp1_id;
+  assign cursor_slot = first_link;
+
+  // WALK CHOICE
+  rcc_round_robin #(
+    .WIDTH (LIST_COUNT)
+  ) u_walk_pick (
+    .request (walk_pending),
+    .pointer (walk_pointer),
+    .found   (walk_found),
+    .index   (walk_index)
+  );
+
+  for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_walk_pending
+    logic pending_clock;
+
+    rcc_clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    ((cursor_valid & (cursor_id[6:5] == 2'(group))) | (walk_start & (walk_index[6:5] == 2'(group))) | reset),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clock)
+    );
+
+    logic [31:0] pending_q;
+
+    always_ff @(posedge pending_clock) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (reset) begin
+          pending_q[bit_index] <= 1'b0;
+        end else if (cursor_valid && cursor_id == 7'(group*32 + bit_index)) begin
+          pending_q[bit_index] <= 1'b1;
+        end else if (walk_start && walk_index == 7'(group*32 + bit_index)) begin
+          pending_q[bit_index] <= 1'b0;
+        end
+      end
+    end
+
+    assign walk_pending[group*32 +: 32] = pending_q;
+  end
+
+  // W1 DATA
+  // Further members live in pool slots, so the bank is 1 to 3
+  always_comb begin
+    case (w1_slot[8:7])
+      2'd2: begin
+        w1_member = member_read_data[2];
+        w1_prefix = prefix_read_data[2];
+      end
+      2'd3: begin
+        w1_member = member_read_data[3];
+        w1_prefix = prefix_read_data[3];
+      end
+      default: begin
+        w1_member = member_read_data[1];
+        w1_prefix = prefix_read_data[1];
+      end
+    endcase
+  end
+
+  assign w1_link = w1_member[8:0];
+  assign w1_last = w1_link == walk_tail;
+  assign w1_value = w1_first ? result_read_data : walk_value;
+
+  // WALK ISSUE
+  // The next member is read as soon as the link arrives, and a link that finds no response credit is kept for later
+  assign continue_list = w1_valid & ~w1_last;
+  assign in_progress = continue_list | saved_valid;
+  assign start_possible = walk_found & ~first_issue & ~in_progress;
+  assign walk_issue = (in_progress | start_possible) & (held_credit != 2'd0);
+  assign walk_start = start_possible & (held_credit != 2'd0);
+
+  always_comb begin
+    if (continue_list) begin
+      issue_slot = w1_link;
+    end else if (saved_valid) begin
+      issue_slot = saved_slot;
+    end else begin
+      issue_slot = split_read_place;
+    end
+  end
+
+  // Bank 0 holds the heads, which only the first member path reads
+  always_comb begin
+    member_read_enable[0] = first_issue;
+    member_read_address[0] = first_index;
+    for (int bank = 1; bank < 4; bank++) begin
+      member_read_enable[bank] = walk_issue & (issue_slot[8:7] == 2'(bank));
+      member_read_address[bank] = issue_slot[6:0];
+      prefix_read_enable[bank] = walk_issue & (issue_slot[8:7] == 2'(bank));
+    end
+  end
+
+  assign prefix_read_address = issue_slot[6:0];
+
+  // RESPONSE CREDITS HELD BY THE WALK
+  // Two credits are held ahead of the reads, so the late link compare never reaches the ready logic
+  assign has_work = (|walk_pending) | saved_valid | w1_valid;
+  assign walk_credit_take = has_work & (held_credit != 2'd2) & (response_credit > QUEUE_COUNT_WIDTH'(in_ready));
+  assign walk_credit_return = has_work ? 2'd0 : held_credit;
+
+  rcc_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (has_work | (held_credit != 2'd0) | walk_denied | reset),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    if (reset) begin
+      held_credit <= 2'd0;
+      saved_valid <= 1'b0;
+      walk_denied <= 1'b0;
+      walk_pointer <= 7'd0;
+    end else begin
+      held_credit <= held_credit + 2'(walk_credit_take) - 2'(walk_issue) - walk_credit_return;
+      if (continue_list && !walk_issue) begin
+        saved_valid <= 1'b1;
+      end else if (saved_valid && walk_issue) begin
+        saved_valid <= 1'b0;
+      end
+      walk_denied <= walk_found & ~in_progress & (held_credit != 2'd0) & first_issue;
+      if (walk_start) begin
+        walk_pointer <= walk_index + 7'd1;
+      end
+    end
+    if (continue_list && !walk_issue) begin
+      saved_slot <= w1_link;
+    end
+  end
+
+  rcc_clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (walk_start | reset),
+    .scan_en   (scan_en),
+    .gated_clk (list_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
+    walk_id <= walk_index;
+    walk_tail <= split_read_tail;
+  end
+
+  rcc_clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    ((w1_valid & w1_first) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (value_clock)
+  );
+
+  always_ff @(posedge value_clock) begin
+    walk_value <= result_read_data;
+  end
+
+  // W1 REGISTER
+  rcc_clock_gate u_w1_valid_gate (
+    .clk       (clk),
+    .enable    (walk_issue | w1_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (w1_valid_clock)
+  );
+
+  always_ff @(posedge w1_valid_clock) begin
+    if (reset) begin
+      w1_valid <= 1'b0;
+    end else begin
+      w1_valid <= walk_issue;
+    end
+  end
+
+  rcc_clock_gate u_w1_gate (
+    .clk       (clk),
+    .enable    (walk_issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (w1_clock)
+  );
+
+  always_ff @(posedge w1_clock) begin
+    w1_slot <= issue_slot;
+    w1_first <= walk_start;
+    w1_id <= walk_start ? walk_index : walk_id;
+  end
+
+  // W2 REGISTER
+  rcc_clock_gate u_w2_valid_gate (
+    .clk       (clk),
+    .enable    (w1_valid | w2_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (w2_valid_clock)
+  );
+
+  always_ff @(posedge w2_valid_clock) begin
+    if (reset) begin
+      w2_valid <= 1'b0;
+    end else begin
+      w2_valid <= w1_valid;
+    end
+  end
+
+  rcc_clock_gate u_w2_gate (
+    .clk       (clk),
+    .enable    (w1_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (w2_clock)
+  );
+
+  always_ff @(posedge w2_clock) begin
+    w2_value <= w1_value;
+    w2_prefix <= w1_prefix;
+    w2_opcode <= w1_member[12:9];
+    w2_tag <= w1_member[24:13];
+    w2_source <= w1_member[36:25];
+    w2_last <= w1_last;
+    w2_slot <= w1_slot;
+    w2_link <= w1_link;
+    w2_id <= w1_id;
+  end
+
+  // MEMBER RESPONSE
+  assign walk_push_valid = w2_valid;
+  assign walk_push.release_list = w2_last;
+  assign walk_push.list_id = w2_id;
+  assign walk_push.opcode = w2_opcode;
+  assign walk_push.tag = w2_tag;
+  assign walk_push.source = w2_source;
+  assign walk_push.value = w2_value + w2_prefix;
+
+  // SLOT RELEASES
+  // The reserved tail of a list is the link of its last member, so it is released when that member is split
+  assign slot_release_valid[0] = fp1_valid & first_last & (first_link[8:7] != 2'd0);
+  assign slot_release_index[0] = first_link;
+  assign slot_release_valid[1] = w2_valid;
+  assign slot_release_index[1] = w2_slot;
+  assign slot_release_valid[2] = w2_valid & w2_last;
+  assign slot_release_index[2] = w2_link;
+
+endmodule

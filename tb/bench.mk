@@ -1,0 +1,31 @@
+# BENCH
+# make sim runs every test; make sim TEST=windows runs one; BENCH_RTL selects the design files.
+BENCH_DIR    ?= build/tb
+BENCH_LIST   := $(if $(wildcard build/rtl/files.txt),$(shell cat build/rtl/files.txt),$(RTL_FILES))
+BENCH_RTL    ?= $(BENCH_LIST) $(filter-out $(BENCH_LIST),$(wildcard macros/*.sv))
+BENCH_FILES  := model/rcc_model.sv tb/rcc_bench_pkg.sv tb/rcc_tb.sv
+BENCH_TESTS  := workload windows throughput config resources results reset random,seed=1 random,seed=2
+BENCH_PERIOD ?= 1.111
+TEST         ?= $(BENCH_TESTS)
+
+.PHONY: sim bench bench-build
+
+bench: sim
+
+bench-build: $(BENCH_DIR)/obj/Vrcc_tb
+
+$(BENCH_DIR)/obj/Vrcc_tb: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(or $(THREADS),4) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module rcc_tb -Mdir $(BENCH_DIR)/obj -o Vrcc_tb \
+	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+sim: bench-build
+	@for run in $(TEST); do \
+	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr ',=' '._').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/Vrcc_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  printf '%-18s %6.1f s  %s\n' "$$run" "$$(echo "$$end - $$start" | bc)" "$$(grep -E '^BENCH ' $$log | tail -1)"; \
+	done

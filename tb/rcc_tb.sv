@@ -1,0 +1,982 @@
+`timescale 1ns/1ps
+
+module rcc_tb;
+
+  import rcc_model_pkg::*;
+  import rcc_bench_pkg::*;
+
+  // CLOCK
+  real period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DESIGN
+  logic rst_n;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic in_valid;
+  logic [159:0] in_flit;
+  wire in_ready;
+  wire rsp_valid;
+  wire [95:0] rsp_flit;
+  logic rsp_ready;
+  wire xreq_valid;
+  wire [159:0] xreq_flit;
+  logic xreq_credit;
+  logic xret_valid;
+  logic [95:0] xret_flit;
+  wire xret_credit;
+
+  rcc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .in_valid(in_valid),
+    .in_flit(in_flit),
+    .in_ready(in_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_flit(rsp_flit),
+    .rsp_ready(rsp_ready),
+    .xreq_valid(xreq_valid),
+    .xreq_flit(xreq_flit),
+    .xreq_credit(xreq_credit),
+    .xret_valid(xret_valid),
+    .xret_flit(xret_flit),
+    .xret_credit(xret_credit)
+  );
+
+  // BENCH STATE
+  rcc_model model;
+  rcc_random random;
+  rcc_crossbar crossbar;
+  string test;
+  int seed;
+  int errors;
+  int reports_left;
+  longint cycle;
+  longint watchdog;
+  bit trace;
+
+  bit pin_low;
+  bit reset_acted;
+  bit epoch_closed;
+  bit in_reset;
+  bit in_quarantine;
+  bit crossbar_live;
+  longint fall_edge;
+  longint rise_edge;
+  longint first_credit_edge;
+  int initial_credits;
+
+  typedef struct {
+    bit [159:0] flit;
+    int gap;
+  } item_t;
+
+  item_t ingress_queue[$];
+  int gap_left;
+  int name_counter;
+  int single_counter;
+  longint transfers;
+
+  int ready_mode;                      // 0 high, 1 low, 2 random, 3 on and off
+  int ready_percent;
+  int ready_on;
+  int ready_off;
+  int ready_phase;
+
+  bit rsp_pending;
+  logic [95:0] rsp_last;
+
+  bit result_valid;
+  bit result_injected;
+  logic [95:0] result_flit;
+
+  bit window_open;
+  longint window_transfers;
+  bit drop_check;
+
+  bit [11:0] hot_destination[16];
+  bit [47:0] hot_address[16];
+  int hot_count;
+
+  function void fail(string text);
+    errors++;
+    if (reports_left > 0) begin
+      reports_left--;
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function bit [159:0] noise();
+    return {random.next(), random.next(), random.next()};
+  endfunction
+
+  initial begin
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(64'(seed) * 64'd1000003 + 64'(test.len()));
+    crossbar = new(random);
+    model = new;
+    errors = 0;
+    reports_left = 40;
+    cycle = 0;
+    watchdog = 60000;
+    pin_low = 0;
+    reset_acted = 0;
+    epoch_closed = 1;
+    in_reset = 0;
+    in_quarantine = 0;
+    crossbar_live = 0;
+    fall_edge = 0;
+    rise_edge = 0;
+    first_credit_edge = 0;
+    initial_credits = 0;
+    gap_left = 0;
+    name_counter = 0;
+    single_counter = 0;
+    transfers = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    ready_on = 1;
+    ready_off = 0;
+    ready_phase = 0;
+    rsp_pending = 0;
+    rsp_last = '0;
+    window_open = 0;
+    window_transfers = 0;
+    drop_check = 0;
+    hot_count = 0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    in_valid = 1'b0;
+    in_flit = '0;
+    rsp_ready = 1'b0;
+    xreq_credit = 1'b0;
+    xret_valid = 1'b0;
+    xret_flit = '0;
+    result_valid = 1'b0;
+    result_injected = 1'b0;
+    result_flit = '0;
+  end
+
+  // EDGE MONITOR, CROSSBAR AND DRIVERS
+  // Every check reads the values that the design sampled at this edge, and every input for the next
+  // edge is driven with a nonblocking assignment.
+  always @(posedge clk) begin
+    bit transfer;
+    bit [63:0] fetched;
+    bit [63:0] value;
+    int id;
+    item_t item;
+
+    cycle++;
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog));
+      finish_run();
+    end
+
+    // RESET PIN
+    if (!rst_n && !pin_low) begin
+      pin_low = 1;
+      fall_edge = cycle;
+      epoch_closed = 0;
+      crossbar.reset();
+    end else if (rst_n && pin_low) begin
+      pin_low = 0;
+      rise_edge = cycle;
+      crossbar.reset_end(cycle);
+      initial_credits = 0;
+      first_credit_edge = 0;
+    end
+    if (pin_low && cycle >= fall_edge + 3)
+      reset_acted = 1;
+    in_reset = reset_acted && cycle >= fall_edge + 3 && (pin_low || cycle <= rise_edge + 2);
+    in_quarantine = reset_acted && cycle >= fall_edge + 3 && (pin_low || cycle <= rise_edge + 4096);
+    crossbar_live = reset_acted && !pin_low && cycle > rise_edge + 1 && cycle >= fall_edge + 3;
+    if (!epoch_closed && cycle >= fall_edge + 3) begin
+      model.finish_epoch(cycle, 0);
+      epoch_closed = 1;
+    end
+
+    transfer = 0;
+    if (reset_acted) begin
+      // CONTROL OUTPUTS
+      if ($isunknown({in_ready, rsp_valid, xreq_valid, xret_credit}))
+        fail($sformatf("control output unknown: in_ready %b rsp_valid %b xreq_valid %b xret_credit %b",
+                       in_ready, rsp_valid, xreq_valid, xret_credit));
+      if (in_reset && (in_ready || rsp_valid || xreq_valid || xret_credit))
+        fail($sformatf("output high in reset: in_ready %b rsp_valid %b xreq_valid %b xret_credit %b",
+                       in_ready, rsp_valid, xreq_valid, xret_credit));
+      if (in_quarantine && in_ready)
+        fail($sformatf("in_ready high %0d cycles after the reset pin rose, inside the 4096-cycle quarantine", cycle - rise_edge));
+
+      // INGRESS
+      transfer = in_valid && in_ready;
+      if (transfer) begin
+        if (trace)
+          $display("trace %0d in %h", cycle, in_flit);
+        model.ingress(in_flit, cycle);
+        transfers++;
+        if (window_open)
+          window_transfers++;
+      end
+      if (drop_check && in_valid && !in_ready && !in_quarantine) begin
+        model.drop_cycles.push_back(cycle);
+      end
+
+      // RESULTS, BEFORE THE RESPONSES OF THE SAME EDGE
+      if (xret_valid) begin
+        if (trace)
+          $display("trace %0d xret id %0d value %h must accept %0d", cycle, xret_flit[70:64], xret_flit[63:0],
+                   model.holder.exists(int'(xret_flit[70:64])) && !model.holder[int'(xret_flit[70:64])].accepted);
+        void'(model.crossbar_result(int'(xret_flit[70:64]), xret_flit[63:0], cycle));
+      end
+
+      // RESPONSES
+      if (rsp_valid && rsp_ready) begin
+        if ($isunknown(rsp_flit))
+          fail($sformatf("rsp_flit unknown: %h", rsp_flit));
+        if (trace)
+          $display("trace %0d rsp %h", cycle, rsp_flit);
+        model.response(rsp_flit, cycle);
+      end
+      if (rsp_pending && !pin_low && cycle > fall_edge + 4 && (!rsp_valid || rsp_flit !== rsp_last))
+        fail($sformatf("response changed before its transfer: rsp_valid %b rsp_flit %h, held %h", rsp_valid, rsp_flit, rsp_last));
+      rsp_pending = rsp_valid && !rsp_ready && !in_reset;
+      rsp_last = rsp_flit;
+
+      // CROSSBAR REQUESTS
+      if (xreq_valid && crossbar_live) begin
+        if ($isunknown(xreq_flit))
+          fail($sformatf("xreq_flit unknown: %h", xreq_flit));
+        if (crossbar.request_credits == 0)
+          fail("xreq_valid with no request credit");
+        else
+          crossbar.request_credits--;
+        fetched = crossbar.receive(xreq_flit, cycle);
+        if (trace)
+          $display("trace %0d xreq %h fetched %h", cycle, xreq_flit, fetched);
+        model.crossbar_request(xreq_flit, cycle, fetched);
+      end
+      if (xreq_credit && crossbar_live)
+        crossbar.request_credits++;
+
+      // RESULT CREDITS
+      if (xret_credit && crossbar_live) begin
+        crossbar.result_credits++;
+        if (crossbar.result_credits > 8)
+          fail($sformatf("xret_credit raises the crossbar's result credits to %0d", crossbar.result_credits));
+        if (first_credit_edge == 0) begin
+          first_credit_edge = cycle;
+          if (cycle < rise_edge + 16)
+            fail($sformatf("first result credit %0d cycles after the reset pin rose", cycle - rise_edge));
+        end
+        if (cycle <= rise_edge + 50)
+          initial_credits++;
+      end
+      if (crossbar_live && cycle == rise_edge + 50 && initial_credits != 8)
+        fail($sformatf("%0d initial result credits by 50 cycles after reset, expected 8", initial_credits));
+
+      model.tick(cycle, rsp_ready);
+    end
+
+    // DRIVE INGRESS
+    if (transfer || !in_valid) begin
+      if (!reset_acted) begin
+        in_valid <= 1'b0;
+        in_flit <= noise();
+      end else if (gap_left > 0) begin
+        gap_left--;
+        in_valid <= 1'b0;
+        in_flit <= noise();
+      end else if (ingress_queue.size() > 0) begin
+        item = ingress_queue.pop_front();
+        if (item.gap > 0) begin
+          gap_left = item.gap - 1;
+          in_valid <= 1'b0;
+          in_flit <= noise();
+        end else begin
+          in_valid <= 1'b1;
+          in_flit <= item.flit;
+        end
+      end else begin
+        in_valid <= 1'b0;
+        in_flit <= noise();
+      end
+    end
+
+    // DRIVE READY
+    case (ready_mode)
+      0: rsp_ready <= 1'b1;
+      1: rsp_ready <= 1'b0;
+      2: rsp_ready <= random.chance(ready_percent);
+      default: begin
+        ready_phase = (ready_phase + 1) % (ready_on + ready_off);
+        rsp_ready <= ready_phase < ready_on;
+      end
+    endcase
+
+    // DRIVE CREDITS, RESULTS AT THE FALLING EDGE
+    xreq_credit <= crossbar_live && crossbar.grant(cycle);
+    if (crossbar_live && crossbar.pick(cycle, id, value, result_injected)) begin
+      result_valid = 1'b1;
+      result_flit = {25'(random.next()), 7'(id), value};
+    end else begin
+      result_valid = 1'b0;
+      result_flit = 96'(noise());
+    end
+  end
+
+  always @(negedge clk) begin
+    if (result_valid && result_injected && xreq_valid && xreq_flit[122:116] == result_flit[70:64]) begin
+      crossbar.withdraw();
+      result_valid = 1'b0;
+    end
+    xret_valid <= result_valid;
+    xret_flit <= result_flit;
+  end
+
+  // REQUESTS
+  function automatic bit [159:0] make_flit(bit [3:0] opcode, bit [11:0] destination, bit [47:0] address, bit [63:0] operand);
+    bit [23:0] name;
+    name = 24'(name_counter);
+    name_counter++;
+    return {8'(random.next()), destination, name[23:12], name[11:0], opcode, address, operand};
+  endfunction
+
+  function automatic void push_request(bit [3:0] opcode, bit [11:0] destination, bit [47:0] address, bit [63:0] operand);
+    item_t item;
+    item.flit = make_flit(opcode, destination, address, operand);
+    item.gap = 0;
+    ingress_queue.push_back(item);
+  endfunction
+
+  function automatic void push_gap(int length);
+    item_t item;
+    item.flit = '0;
+    item.gap = length;
+    if (length > 0)
+      ingress_queue.push_back(item);
+  endfunction
+
+  function automatic bit [63:0] add_operand();
+    return 64'(random.range(1, 1000));
+  endfunction
+
+  function automatic void push_add(bit [11:0] destination, bit [47:0] address);
+    push_request(random.chance(15) ? 4'h3 : 4'h2, destination, address, add_operand());
+  endfunction
+
+  function automatic void push_single(bit [3:0] opcode, bit [11:0] destination, bit [47:0] address);
+    single_counter++;
+    push_request(opcode, destination, address, {8'hA5, 24'(single_counter), 32'(random.next())});
+  endfunction
+
+  function automatic void push_write(int index, bit [63:0] data);
+    bit [47:0] address;
+    address = 48'(random.next());
+    address[5:3] = 3'(index);
+    push_request(4'hE, 12'(random.next()), address, data);
+  endfunction
+
+  function automatic void push_read(int index);
+    bit [47:0] address;
+    address = 48'(random.next());
+    address[5:3] = 3'(index);
+    push_request(4'hF, 12'(random.next()), address, random.next());
+  endfunction
+
+  // KEYS
+  function automatic bit [47:0] key_address(bit [11:0] destination, int set, int line);
+    return {38'(line), 7'(set) ^ destination[6:0], 3'b000};
+  endfunction
+
+  function automatic void choose_hot(int count, int line);
+    hot_count = count;
+    for (int i = 0; i < count; i++) begin
+      hot_destination[i] = {4'(i), 8'(17 * i + line)};
+      hot_address[i] = key_address(hot_destination[i], 9 * i + 3, line + i);
+    end
+  endfunction
+
+  function automatic bit [47:0] cold_address(bit [7:0] region);
+    return {region, 37'(random.next()), 3'b000};
+  endfunction
+
+  function automatic bit [3:0] other_opcode();
+    bit [3:0] codes[10] = '{4'h0, 4'h0, 4'h0, 4'h1, 4'h4, 4'h5, 4'h7, 4'h9, 4'hB, 4'hD};
+    return codes[random.range(0, 9)];
+  endfunction
+
+  // TRAFFIC MIXES
+  // Stores and swaps go to a region of their own, so that every word that receives adds keeps the
+  // serial order that the response values are checked against.
+  function automatic void push_mix(int hot_percent, int config_percent);
+    int pick;
+    int counter;
+    pick = random.range(0, 99);
+    counter = random.range(0, hot_count - 1);
+    if (pick < hot_percent)
+      push_add(hot_destination[counter], hot_address[counter]);
+    else if (pick < hot_percent + 4)
+      push_single(4'h0, hot_destination[counter], hot_address[counter]);
+    else if (pick < hot_percent + 10)
+      push_single(other_opcode(), 12'(random.next()), cold_address(8'hC3));
+    else if (pick < hot_percent + 15)
+      push_add(hot_destination[counter], hot_address[counter] | 48'(random.range(1, 7)));
+    else if (pick < 100 - config_percent)
+      push_add(12'(random.next()), cold_address(8'hA7));
+    else if (random.chance(70))
+      push_read(random.range(0, 7));
+    else if (random.chance(50))
+      push_write(0, 64'(random.range(0, 140)));
+    else
+      push_write(1, random.chance(50) ? 64'hFFFF : 64'(random.next()));
+  endfunction
+
+  // SCENARIO STEPS
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic keep_fed(int count, int hot_percent, int config_percent);
+    repeat (count) begin
+      while (ingress_queue.size() < 4)
+        push_mix(hot_percent, config_percent);
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_ingress();
+    longint start;
+    start = cycle;
+    while (ingress_queue.size() > 0 || gap_left > 0 || in_valid) begin
+      if (cycle > start + 20000) begin
+        fail($sformatf("ingress: %0d requests still queued after 20000 cycles", ingress_queue.size()));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic drain(int limit);
+    longint start;
+    ready_mode = 0;
+    crossbar.withhold = 0;
+    crossbar.hold = 0;
+    wait_ingress();
+    start = cycle;
+    while ((model.idle() > 0 || crossbar.busy()) && cycle < start + limit)
+      @(negedge clk);
+    if (model.idle() > 0 || crossbar.busy()) begin
+      fail($sformatf("drain: %0d requests or IDs still waiting after %0d cycles, %0d results at the crossbar",
+                     model.idle(), limit, crossbar.pending.size()));
+      finish_run();
+    end
+    cycles(24);
+    if (crossbar.result_credits != 8)
+      fail($sformatf("after the drain the crossbar holds %0d result credits, expected 8", crossbar.result_credits));
+  endtask
+
+  task automatic pulse_reset(int length);
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    cycles(1);
+  endtask
+
+  task automatic await_open();
+    while (!(in_ready && cycle > rise_edge + 4096)) begin
+      if (cycle > rise_edge + 4400) begin
+        fail("in_ready still low 4400 cycles after reset");
+        finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic set_window(int value);
+    push_write(0, 64'(value));
+  endtask
+
+  task automatic note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic void finish_run();
+    model.finish_epoch(cycle, !pin_low);
+    $display("summary: %0d requests, %0d responses, %0d crossbar requests, %0d members, %0d merged lists, largest %0d",
+             model.total_requests, model.total_responses, model.total_lists, model.total_members,
+             model.merged_lists, model.largest_list);
+    $display("summary: results %0d accepted, %0d dropped; sent %0d duplicates, %0d unknown, %0d stale, %0d withdrawn",
+             model.accepted_results, model.dropped_results, crossbar.duplicates_sent, crossbar.unknown_sent,
+             crossbar.stale_sent, crossbar.withdrawn);
+    $display("summary: %0d list IDs sent again before the last response of their previous list", model.early_reuse);
+    $display("summary: longest wait of a further member %0d ready cycles", model.longest_wait);
+    $display("summary: %0d outcomes checked, %0d resource outcomes excused, %0d first responses timed, %0d in_ready drops checked",
+             model.checked_requests, model.excused_outcomes, model.first_checked, model.drops_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d bench errors, %0d model errors", errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // TESTS
+  task automatic run_workload();
+    longint start;
+    real busy_start;
+    real idle_start;
+    choose_hot(8, 40);
+    keep_fed(1, 78, 0);
+    await_open();
+    while (!(in_valid && in_ready))
+      @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    start = cycle;
+    busy_start = $realtime;
+    window_open = 1;
+    keep_fed(10000, 78, 0);
+    window_open = 0;
+    $display("FIGURE busy_start_ns %0.3f", busy_start);
+    $display("FIGURE busy_end_ns %0.3f", $realtime);
+    $display("FIGURE requests_per_cycle %0.4f", real'(window_transfers) / real'(cycle - start));
+    drain(4000);
+    idle_start = $realtime;
+    cycles(2000);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // R2: BACK-TO-BACK ADDS ACROSS A WINDOW BOUNDARY
+  task automatic burst(int length, int window_value, int offset, int line);
+    bit [11:0] destination;
+    bit [47:0] address;
+    destination = 12'(random.next());
+    address = key_address(destination, random.range(0, 127), line);
+    push_add(destination, address);
+    push_gap(window_value - 1 + offset);
+    repeat (length)
+      push_add(destination, address);
+    push_gap(2);
+  endtask
+
+  task automatic run_windows();
+    await_open();
+    note("R2 bursts of 1 to 70 adds after a window boundary, window 16");
+    for (int length = 1; length <= 70; length++) begin
+      burst(length, 16, (length % 4) - 2, 1000 + length);
+      wait_ingress();
+    end
+    drain(3000);
+
+    note("bursts at window 64 and window 8");
+    set_window(64);
+    for (int k = 0; k < 9; k++) begin
+      int lengths[9] = '{1, 3, 4, 8, 62, 63, 64, 65, 70};
+      burst(lengths[k], 64, (k % 3) - 1, 2000 + k);
+      wait_ingress();
+    end
+    set_window(8);
+    for (int length = 1; length <= 20; length += 3) begin
+      burst(length, 8, (length % 3) - 1, 3000 + length);
+      wait_ingress();
+    end
+    drain(3000);
+
+    note("window changes between 8 and 64 under traffic to six counters");
+    choose_hot(6, 50);
+    set_window(64);
+    for (int phase = 0; phase < 14; phase++) begin
+      keep_fed(random.range(20, 70), 90, 0);
+      case (phase % 4)
+        0: set_window(8);
+        1: set_window(64);
+        2: begin
+          set_window(8);
+          push_add(hot_destination[0], hot_address[0]);
+          push_add(hot_destination[1], hot_address[1]);
+          set_window(64);
+        end
+        default: begin
+          set_window(64);
+          push_add(hot_destination[2], hot_address[2]);
+          set_window(8);
+          push_add(hot_destination[2], hot_address[2]);
+          set_window(64);
+        end
+      endcase
+      push_read(0);
+    end
+    keep_fed(100, 90, 0);
+    drain(3000);
+  endtask
+
+  // R1 AND R7: PATTERNS THAT MUST NOT DROP IN_READY
+  task automatic run_throughput();
+    bit [11:0] destination;
+    await_open();
+    crossbar.latency_min = 40;
+    crossbar.latency_max = 44;
+
+    note("R1: window 8, counter X in set 5 for 8 cycles, then a new counter every cycle");
+    set_window(8);
+    push_gap(20);
+    wait_ingress();
+    drop_check = 1;
+    destination = 12'h105;
+    repeat (8)
+      push_add(destination, key_address(destination, 5, 77));
+    for (int i = 0; i < 600; i++) begin
+      destination = 12'(random.next());
+      push_add(destination, key_address(destination, i % 128, 4000 + i));
+      if (ingress_queue.size() > 8)
+        @(negedge clk);
+    end
+    wait_ingress();
+    drop_check = 0;
+    drain(3000);
+
+    note("R7: window 64, 21 counters in 21 sets, round robin");
+    crossbar.latency_max = 50;
+    set_window(64);
+    push_gap(20);
+    wait_ingress();
+    drop_check = 1;
+    for (int i = 0; i < 1400; i++) begin
+      destination = 12'(21 * (i % 21) + 3);
+      push_add(destination, key_address(destination, 5 * (i % 21) + 1, 90));
+      if (ingress_queue.size() > 8)
+        @(negedge clk);
+    end
+    wait_ingress();
+    drop_check = 0;
+    drain(3000);
+  endtask
+
+  task automatic run_config();
+    bit [11:0] destination;
+    bit [47:0] address;
+    int windows[14] = '{0, 1, 7, 8, 9, 16, 63, 64, 65, 100, 127, 128, 200, 255};
+    await_open();
+
+    note("every register at its reset value");
+    for (int index = 0; index < 8; index++)
+      push_read(index);
+    note("writes and reads of every register, window values out of range");
+    foreach (windows[i]) begin
+      set_window(windows[i]);
+      push_read(0);
+    end
+    push_write(0, 64'hFFFF_FFFF_FFFF_FF88);
+    push_read(0);
+    push_write(1, 64'h1234_5678_9ABC_DEF0);
+    push_read(1);
+    push_write(1, 64'h0);
+    push_read(1);
+    push_read(0);
+    for (int index = 2; index < 8; index++) begin
+      push_write(index, random.next());
+      push_read(index);
+    end
+    push_read(1);
+    push_write(1, 64'hFFFF);
+    push_read(1);
+    push_gap(5);
+    push_read(0);
+    push_gap(3);
+    set_window(33);
+    push_read(0);
+    wait_ingress();
+    drain(2000);
+
+    note("a class disabled and enabled again with windows open");
+    set_window(64);
+    choose_hot(8, 70);
+    for (int i = 0; i < 40; i++)
+      push_add(hot_destination[i % 8], hot_address[i % 8]);
+    push_write(1, 64'hFFFF & ~(64'h1 << hot_destination[3][11:8]) & ~(64'h1 << hot_destination[5][11:8]));
+    for (int i = 0; i < 40; i++)
+      push_add(hot_destination[i % 8], hot_address[i % 8]);
+    push_read(1);
+    push_write(1, 64'hFFFF);
+    for (int i = 0; i < 24; i++)
+      push_add(hot_destination[i % 8], hot_address[i % 8]);
+    push_write(1, 64'h0);
+    for (int i = 0; i < 16; i++)
+      push_add(hot_destination[i % 8], hot_address[i % 8]);
+    push_write(1, 64'hFFFF);
+    wait_ingress();
+    drain(2000);
+
+    note("full set: six keys in set 9, the fifth and sixth with opcode 4'h3");
+    set_window(64);
+    for (int round = 0; round < 3; round++) begin
+      for (int key = 0; key < 6; key++) begin
+        destination = 12'(16 * key + 5);
+        address = key_address(destination, 9, 500 + key);
+        push_request(key >= 4 ? 4'h3 : 4'h2, destination, address, add_operand());
+      end
+      push_gap(3);
+    end
+    push_gap(80);
+    note("singles: unaligned adds, other opcodes, reserved bits");
+    for (int i = 0; i < 60; i++) begin
+      destination = 12'(random.next());
+      address = cold_address(8'hA1);
+      case (i % 4)
+        0: push_add(destination, address | 48'(random.range(1, 7)));
+        1: push_single(other_opcode(), destination, cold_address(8'hC1));
+        2: push_add(destination, address);
+        default: push_single(4'h0, destination, address);
+      endcase
+    end
+    note("a counter that wraps past 2**64");
+    destination = 12'h0A5;
+    address = key_address(destination, 77, 9);
+    crossbar.preset(word_of(destination, address), 64'hFFFF_FFFF_FFFF_F000);
+    for (int i = 0; i < 40; i++) begin
+      push_add(destination, address);
+      if (i % 5 == 4)
+        push_gap(30);
+    end
+    wait_ingress();
+    drain(2000);
+  endtask
+
+  task automatic run_resources();
+    bit [11:0] destination;
+    bit [47:0] address;
+    await_open();
+
+    note("R3: response channel low, one hot counter until the slot pool and the IDs run out");
+    set_window(64);
+    ready_mode = 1;
+    destination = 12'h2C1;
+    address = key_address(destination, 40, 3);
+    for (int i = 0; i < 700; i++) begin
+      push_add(destination, address);
+      @(negedge clk);
+    end
+    cycles(200);
+    ready_mode = 0;
+    wait_ingress();
+    drain(4000);
+
+    note("IDs exhausted by single requests with the response channel low");
+    ready_mode = 1;
+    for (int i = 0; i < 200; i++)
+      push_single(4'h0, 12'(random.next()), cold_address(8'hC5));
+    cycles(400);
+    ready_mode = 0;
+    drain(3000);
+
+    note("R4: crossbar credits withheld under single requests and closes at window 8");
+    set_window(8);
+    choose_hot(8, 80);
+    crossbar.withhold = 1;
+    keep_fed(400, 50, 0);
+    crossbar.withhold = 0;
+    keep_fed(100, 50, 0);
+    drain(3000);
+
+    note("R4: twenty configuration reads with the response channel low");
+    ready_mode = 1;
+    for (int i = 0; i < 20; i++)
+      push_read(i % 8);
+    for (int i = 0; i < 20; i++)
+      push_add(hot_destination[i % 8], hot_address[i % 8]);
+    cycles(300);
+    ready_mode = 0;
+    drain(2000);
+
+    note("R5: first response after the response queue filled with members of a 64-member list");
+    set_window(64);
+    crossbar.hold = 1;
+    destination = 12'h3D2;
+    address = key_address(destination, 66, 5);
+    repeat (64)
+      push_add(destination, address);
+    push_gap(70);
+    push_single(4'h0, 12'h1E1, cold_address(8'hC6));
+    push_single(4'h0, 12'h1E2, cold_address(8'hC6));
+    wait_ingress();
+    while (crossbar.pending.size() < 3)
+      @(negedge clk);
+    cycles(50);
+    ready_mode = 1;
+    crossbar.release_word(word_of(destination, address));
+    cycles(30);
+    ready_mode = 0;
+    cycles(10);
+    crossbar.hold = 0;
+    drain(2000);
+
+    note("response channel patterns under mixed traffic");
+    set_window(16);
+    choose_hot(8, 90);
+    ready_mode = 2;
+    ready_percent = 30;
+    keep_fed(500, 70, 3);
+    ready_mode = 3;
+    ready_on = 3;
+    ready_off = 17;
+    keep_fed(400, 70, 3);
+    ready_percent = 70;
+    ready_mode = 2;
+    crossbar.grant_percent = 20;
+    keep_fed(300, 70, 3);
+    crossbar.grant_percent = 100;
+    drain(4000);
+  endtask
+
+  task automatic run_results();
+    bit [11:0] destination;
+    bit [47:0] address;
+    await_open();
+    choose_hot(8, 100);
+
+    note("R6: duplicate results and results for free IDs");
+    crossbar.duplicate_percent = 25;
+    crossbar.unknown_percent = 10;
+    keep_fed(800, 75, 2);
+    crossbar.duplicate_percent = 0;
+    crossbar.unknown_percent = 0;
+    drain(3000);
+
+    note("results back to back");
+    crossbar.hold = 1;
+    keep_fed(120, 60, 0);
+    wait_ingress();
+    while (crossbar.pending.size() < 40 && crossbar.pending.size() < model.holder.size())
+      @(negedge clk);
+    cycles(90);
+    crossbar.hold = 0;
+    cycles(100);
+    crossbar.latency_min = 40;
+    crossbar.latency_max = 40;
+    for (int i = 0; i < 60; i++)
+      push_single(4'h0, 12'(random.next()), cold_address(8'hC7));
+    drain(3000);
+    crossbar.latency_max = 80;
+
+    note("a further member under a stream of first responses");
+    model.further_bound = 80;
+    model.longest_wait = 0;
+    set_window(16);
+    destination = 12'h4E3;
+    address = key_address(destination, 21, 6);
+    repeat (16)
+      push_add(destination, address);
+    for (int i = 0; i < 700; i++) begin
+      while (ingress_queue.size() < 4)
+        push_single(4'h0, 12'(random.next()), cold_address(8'hC8));
+      @(negedge clk);
+    end
+    drain(3000);
+    note($sformatf("longest wait of a further member under the stream: %0d ready cycles", model.longest_wait));
+    model.further_bound = 4096;
+  endtask
+
+  task automatic run_reset();
+    await_open();
+    choose_hot(8, 110);
+
+    note("reset in mid-traffic, stale results after it, an access in the first cycle after reset");
+    set_window(64);
+    crossbar.keep_stale = 1;
+    keep_fed(300, 75, 2);
+    while (crossbar.pending.size() < 6)
+      @(negedge clk);
+    pulse_reset(4);
+    ingress_queue.delete();
+    gap_left = 0;
+    push_add(hot_destination[0], hot_address[0]);
+    push_add(hot_destination[0], hot_address[0]);
+    push_read(0);
+    crossbar.keep_stale = 0;
+    await_open();
+    if (crossbar.stale_sent == 0)
+      fail("no stale result was sent after the reset");
+    keep_fed(300, 75, 2);
+    drain(3000);
+
+    note("reset pulse of one cycle while lists are open and responses wait");
+    set_window(64);
+    ready_mode = 1;
+    keep_fed(200, 80, 0);
+    pulse_reset(1);
+    ready_mode = 0;
+    ingress_queue.delete();
+    gap_left = 0;
+    push_add(hot_destination[1], hot_address[1]);
+    await_open();
+    keep_fed(200, 75, 2);
+    drain(3000);
+  endtask
+
+  task automatic run_random();
+    await_open();
+    choose_hot(random.range(2, 16), random.range(0, 1000));
+    for (int phase = 0; phase < 10; phase++) begin
+      set_window(random.chance(50) ? random.range(8, 64) : (random.chance(50) ? 8 : 64));
+      ready_mode = random.range(0, 3);
+      ready_percent = random.range(20, 95);
+      ready_on = random.range(1, 8);
+      ready_off = random.range(0, 8);
+      crossbar.grant_percent = random.chance(30) ? random.range(10, 60) : 100;
+      crossbar.credit_limit = random.range(1, 63);
+      crossbar.latency_min = random.range(20, 60);
+      crossbar.latency_max = crossbar.latency_min + random.range(0, 60);
+      crossbar.duplicate_percent = random.chance(30) ? 10 : 0;
+      crossbar.unknown_percent = random.chance(30) ? 5 : 0;
+      keep_fed(random.range(150, 400), random.range(40, 90), random.range(0, 4));
+      if (random.chance(30))
+        push_gap(random.range(1, 100));
+    end
+    crossbar.duplicate_percent = 0;
+    crossbar.unknown_percent = 0;
+    crossbar.grant_percent = 100;
+    crossbar.credit_limit = 48;
+    drain(5000);
+  endtask
+
+  // SCENARIO
+  initial begin
+    $display("R8: reset held for 11 cycles with no traffic, then the quarantine with no traffic");
+    @(negedge clk);
+    cycles(10);
+    rst_n = 1'b1;
+    case (test)
+      "workload": run_workload();
+      "windows": run_windows();
+      "throughput": run_throughput();
+      "config": run_config();
+      "resources": run_resources();
+      "results": run_results();
+      "reset": run_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
