@@ -16,6 +16,34 @@ sdc = ["constraints/rcc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rcc_shift.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports in functional mode are static; they get half the period on each
+# side. In shift mode the interface ports keep their functional budgets and the
+# tester side of each chain takes 40% of the shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["in_*", "rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["xreq_*", "xret_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
