@@ -100,6 +100,7 @@ package rcc_model_pkg;
     rcc_list active[word_t][$];
     rcc_list first_waiting[$];
     rcc_list splitting[$];
+    int unanswered;
     longint epoch_start;
 
     // STATISTICS OF THE RUN
@@ -116,6 +117,7 @@ package rcc_model_pkg;
     int first_checked;
     int early_reuse;
     int longest_wait;
+    int full_proven;
 
     function new();
       clear_registers(0);
@@ -194,6 +196,8 @@ package rcc_model_pkg;
           error($sformatf("bench: operand %h of a single request is not unique", request.operand));
         other_waiting[request.operand] = request;
       end
+      if (request.kind != KIND_CONFIG_WRITE)
+        unanswered++;
       name = {request.source, request.tag};
       if (by_tag.exists(name))
         error($sformatf("bench: source and tag %h reused", name));
@@ -330,6 +334,8 @@ package rcc_model_pkg;
       end
       request.answered = 1;
       request.answer_cycle = cycle;
+      if (request.kind != KIND_CONFIG_WRITE)
+        unanswered--;
       if (flit[91:88] != request.opcode)
         error($sformatf("response for request %0d carries opcode %h, expected %h", request.index, flit[91:88], request.opcode));
 
@@ -483,12 +489,7 @@ package rcc_model_pkg;
     endfunction
 
     function int idle();
-      int waiting;
-      waiting = 0;
-      foreach (requests[i])
-        if (!requests[i].answered && requests[i].kind != KIND_CONFIG_WRITE)
-          waiting++;
-      return waiting + holder.size();
+      return unanswered + holder.size();
     endfunction
 
     // WINDOW IN FORCE AND LIST EXPIRY
@@ -641,12 +642,18 @@ package rcc_model_pkg;
         if (request == null) begin
           if (entries[i].sent_cycle >= cycle - 2)
             count++;
-        end else if (entries[i].members.size() >= 2 && cycle - entries[i].members[0].cycle < 64 &&
+        end else if (certain_list(entries[i]) && cycle - entries[i].members[0].cycle < 64 &&
                      cycle - entries[i].members[0].cycle < window_minimum(entries[i].members[0].index, request.index) &&
                      !pool_possible(entries[i].members[0].cycle, cycle)) begin
           count++;
         end
       return count;
+    endfunction
+
+    // A single request leaves with its own opcode, so a lone member of opcode 4'h3 under a merged
+    // add of opcode 4'h2 proves a list as well as a second member does.
+    function bit certain_list(rcc_list list);
+      return list.members.size() >= 2 || (list.members.size() == 1 && list.opcode == 4'h2 && list.members[0].opcode != 4'h2);
     endfunction
 
     function bit full_possible(int set, longint cycle);
@@ -736,7 +743,7 @@ package rcc_model_pkg;
 
         if (request.position > 0)
           observed = OUTCOME_JOIN;
-        else if (list.members.size() >= 2)
+        else if (certain_list(list))
           observed = OUTCOME_OPEN;
         else if (list.opcode != 4'h2)
           observed = OUTCOME_SINGLE;
@@ -756,11 +763,14 @@ package rcc_model_pkg;
           continue;
         end
 
+        ideal = allowed_for(state.current, request);
         if (state.unknown)
           allowed = OUTCOME_JOIN | OUTCOME_OPEN | OUTCOME_SINGLE;
         else
-          allowed = allowed_for(state.current, request) | (state.previous == null ? 0 : allowed_for(state.previous, request));
-        ideal = allowed_for(state.current, request) & (OUTCOME_JOIN | OUTCOME_OPEN);
+          allowed = ideal | (state.previous == null ? 0 : allowed_for(state.previous, request));
+        if (allowed == OUTCOME_SINGLE)
+          full_proven++;
+        ideal &= OUTCOME_JOIN | OUTCOME_OPEN;
         if ((observed & allowed) == 0) begin
           text = (observed == OUTCOME_SINGLE) ? "was sent single" : "opened a list";
           if ((allowed & OUTCOME_JOIN) != 0)
@@ -834,6 +844,7 @@ package rcc_model_pkg;
       active.delete();
       first_waiting.delete();
       splitting.delete();
+      unanswered = 0;
       slot_profile.delete();
       id_profile.delete();
       set_lists.delete();

@@ -4,7 +4,7 @@ BENCH_DIR    ?= build/tb
 BENCH_LIST   := $(if $(wildcard build/rtl/files.txt),$(shell cat build/rtl/files.txt),$(RTL_FILES))
 BENCH_RTL    ?= $(BENCH_LIST) $(filter-out $(BENCH_LIST),$(wildcard macros/*.sv))
 BENCH_FILES  := model/rcc_model.sv tb/rcc_bench_pkg.sv tb/rcc_tb.sv
-BENCH_TESTS  := workload windows throughput config resources results reset random,seed=1 random,seed=2
+BENCH_TESTS  := workload windows throughput config resources results reset random,seed=1 random,seed=2 sweep
 BENCH_PERIOD ?= 1.111
 TEST         ?= $(BENCH_TESTS)
 

@@ -61,6 +61,9 @@ package rcc_bench_pkg;
     bit keep_stale;
     int duplicate_percent;
     int unknown_percent;
+    int probe_ids[$];                     // one result each, none for an ID with a request here
+    bit parked[word_t];
+    int parked_ids[int];
 
     int requests_received;
     int results_sent;
@@ -104,6 +107,8 @@ package rcc_bench_pkg;
       result.due = cycle + random.range(latency_min, latency_max);
       result.word = word;
       result.released = 0;
+      if (parked.exists(word))
+        parked_ids[result.id] = 1;
       pending.push_back(result);
       waiting[result.id] = 1;
       requests_received++;
@@ -118,6 +123,9 @@ package rcc_bench_pkg;
         foreach (pending[i])
           stale.push_back(pending[i]);
       pending.delete();
+      probe_ids.delete();
+      parked.delete();
+      parked_ids.delete();
       recent.delete();
       waiting.delete();
       withhold = 0;
@@ -140,6 +148,25 @@ package rcc_bench_pkg;
       foreach (pending[i])
         if (pending[i].word == word)
           pending[i].released = 1;
+    endfunction
+
+    // PARKED WORDS
+    // A result for a parked word waits for release_id even while hold is low, so that requests to
+    // those words keep their list IDs as long as a test needs.
+    function void release_id(int id);
+      foreach (pending[i])
+        if (pending[i].id == id && parked.exists(pending[i].word)) begin
+          pending[i].released = 1;
+          parked.delete(pending[i].word);
+        end
+      parked_ids.delete(id);
+    endfunction
+
+    function void release_parked();
+      foreach (pending[i])
+        pending[i].released = 1;
+      parked.delete();
+      parked_ids.delete();
     endfunction
 
     function int due_count(longint cycle);
@@ -182,6 +209,17 @@ package rcc_bench_pkg;
         return 1;
       end
 
+      while (probe_ids.size() > 0 && waiting.exists(probe_ids[0]))
+        void'(probe_ids.pop_front());
+      if (probe_ids.size() > 0) begin
+        id = probe_ids.pop_front();
+        value = random.next();
+        unknown_sent++;
+        result_credits--;
+        injected = 1;
+        return 1;
+      end
+
       if (unknown_percent > 0 && random.chance(unknown_percent)) begin
         for (int attempt = 0; attempt < 8; attempt++) begin
           id = random.range(0, 127);
@@ -210,7 +248,8 @@ package rcc_bench_pkg;
       choice = -1;
       seen = 0;
       foreach (pending[i])
-        if (pending[i].due <= cycle && (!hold || pending[i].released)) begin
+        if (pending[i].due <= cycle && (!hold || pending[i].released) &&
+            (pending[i].released || !parked.exists(pending[i].word))) begin
           seen++;
           if (choice < 0 || random.range(1, seen) == 1)
             choice = i;

@@ -529,6 +529,7 @@ module rcc_tb;
     $display("summary: longest wait of a further member %0d ready cycles", model.longest_wait);
     $display("summary: %0d outcomes checked, %0d resource outcomes excused, %0d first responses timed, %0d in_ready drops checked",
              model.checked_requests, model.excused_outcomes, model.first_checked, model.drops_checked);
+    $display("summary: %0d requests found a set proven full", model.full_proven);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");
@@ -931,6 +932,33 @@ module rcc_tb;
     await_open();
     keep_fed(200, 75, 2);
     drain(3000);
+
+    // An ID that the reset leaves outside FREE either accepts its result or is handed out twice
+    note("reset with every list ID at the crossbar, then a result for every ID and the IDs exhausted");
+    crossbar.hold = 1;
+    for (int i = 0; i < 128; i++)
+      push_single(4'h0, 12'(random.next()), cold_address(8'hCB));
+    wait_ingress();
+    while (crossbar.pending.size() < 128) begin
+      if (cycle > rise_edge + 12000) begin
+        fail($sformatf("%0d of 128 single requests reached the crossbar", crossbar.pending.size()));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+    pulse_reset(4);
+    ingress_queue.delete();
+    gap_left = 0;
+    await_open();
+    for (int id = 0; id < 128; id++)
+      crossbar.probe_ids.push_back(id);
+    keep_fed(300, 75, 2);
+    ready_mode = 1;
+    for (int i = 0; i < 200; i++)
+      push_single(4'h0, 12'(random.next()), cold_address(8'hCC));
+    cycles(400);
+    ready_mode = 0;
+    drain(3000);
   endtask
 
   task automatic run_random();
@@ -959,6 +987,278 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // SET AND ID SWEEP
+  // Every batch opens four lists in one set at once, so the set is full and each way holds one of
+  // them. The fifth key comes while all four are open and must be sent single.
+  localparam int SWEEP_ROUNDS = 3;
+
+  bit [56:0] sweep_word[128][SWEEP_ROUNDS][4];
+
+  function automatic int sweep_set(int round, int step);
+    int code;
+    int turn;
+    code = step ^ (step >> 1);
+    turn = round % 7;
+    return ((code << turn) | (code >> (7 - turn))) & 127;
+  endfunction
+
+  function automatic bit [63:0] sweep_operand();
+    return {24'd0, 40'(random.next())} | 64'd1;
+  endfunction
+
+  task automatic sweep_batch(int set, int round, bit mixed);
+    bit [11:0] destination[5];
+    bit [47:0] address[5];
+    int joins[2][6] = '{'{0, 1, 0, 1, 2, 3}, '{2, 3, 0, 1, 2, 3}};
+    int key;
+    for (int k = 0; k < 5; k++) begin
+      destination[k] = {4'(k + 5 * round), 8'(37 * set + 11 * k + round)};
+      address[k] = key_address(destination[k], set, 6000 + 8 * (128 * round + set) + k);
+      if (k < 4 && round < SWEEP_ROUNDS)
+        sweep_word[set][round][k] = word_of(destination[k], address[k]);
+    end
+
+    // Opening members and the probe use opcode 4'h3, because a single request keeps its opcode
+    // and a list of one member does not, so the model can tell the two apart.
+    for (int k = 0; k < (mixed ? 4 : 5); k++)
+      push_request(4'h3, destination[k], address[k], sweep_operand());
+
+    // Every join falls at an age of 7 or less under window 8
+    if (!mixed) begin
+      for (int i = 0; i < 6; i++) begin
+        key = joins[(set + round) % 2][i];
+        push_request(random.chance(50) ? 4'h3 : 4'h2, destination[key], address[key], sweep_operand());
+      end
+      return;
+    end
+
+    // Configuration packets right behind joins
+    for (int k = 0; k < 4; k++) begin
+      push_request(random.chance(50) ? 4'h3 : 4'h2, destination[k], address[k], sweep_operand());
+      if ((k + set) % 2 == 0)
+        push_read(0);
+      else
+        push_write(3 + random.range(0, 4), random.next());
+    end
+  endtask
+
+  // NEIGHBOUR SETS
+  // Set B differs from set A in one index bit and opens its four lists right behind those of A, so
+  // the closes of A fall while every entry of B is held. The late keys that follow in B can only
+  // open a list in an entry that a close of A has wrongly freed, and that list then corrupts a sum
+  // or loses a join.
+  bit [56:0] neighbour_word[7 * 128][4];
+
+  task automatic neighbour_block(int partner, int victim, int block);
+    bit [11:0] destination[12];
+    bit [47:0] address[12];
+    int set;
+    for (int k = 0; k < 12; k++) begin
+      set = (k < 4) ? partner : victim;
+      destination[k] = {4'(k), 8'(29 * block + 7 * k)};
+      address[k] = key_address(destination[k], set, 200000 + 16 * block + k);
+    end
+    for (int k = 0; k < 4; k++)
+      neighbour_word[block][k] = word_of(destination[k + 4], address[k + 4]);
+
+    for (int k = 0; k < 8; k++)
+      push_request(4'h3, destination[k], address[k], sweep_operand());
+    for (int k = 4; k < 8; k++)
+      push_request(4'h2, destination[k], address[k], sweep_operand());
+    for (int k = 8; k < 12; k++)
+      push_request(4'h3, destination[k], address[k], sweep_operand());
+    for (int k = 8; k < 12; k++)
+      push_request(4'h2, destination[k], address[k], sweep_operand());
+  endtask
+
+  task automatic sweep_neighbours();
+    int victim;
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      for (int step = 0; step < 128; step++) begin
+        victim = (37 * step + 11 * bit_index) & 127;
+        neighbour_block(victim ^ (1 << bit_index), victim, 128 * bit_index + step);
+        if (ingress_queue.size() > 64)
+          wait_ingress();
+      end
+    wait_ingress();
+  endtask
+
+  // ID WINDOWS
+  // Parked single requests hold every list ID but a window of eight, and a new list takes the
+  // lowest free ID. A batch alone takes the lower four and leaves the upper four free for in_ready.
+  // Four quick single requests ahead of a batch push it onto the upper four, and its joins then
+  // wait for their IDs, which window 32 allows.
+  task automatic park_singles(int count);
+    bit [11:0] destination;
+    bit [47:0] address;
+    longint start;
+    for (int i = 0; i < count; i++) begin
+      destination = 12'(random.next());
+      address = cold_address(8'hC9);
+      crossbar.parked[word_of(destination, address)] = 1;
+      push_single(4'h0, destination, address);
+    end
+    wait_ingress();
+    start = cycle;
+    while (crossbar.parked_ids.size() < 128) begin
+      if (cycle > start + 2000) begin
+        fail($sformatf("sweep: %0d list IDs parked after 2000 cycles, expected 128", crossbar.parked_ids.size()));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic await_parked();
+    longint start;
+    start = cycle;
+    while (model.idle() > 2 * crossbar.parked_ids.size()) begin
+      if (cycle > start + 2000) begin
+        fail($sformatf("sweep: %0d requests and IDs besides the parked ones still waiting after 2000 cycles",
+                       model.idle() - 2 * crossbar.parked_ids.size()));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic sweep_ids(int round, int repeats);
+    int step;
+    step = 0;
+    park_singles(128);
+    for (int window = 0; window < 16; window++) begin
+      for (int id = 8 * window; id < 8 * window + 8; id++)
+        crossbar.release_id(id);
+      await_parked();
+      for (int pass = 0; pass < 2 * repeats; pass++) begin
+        if (pass % 2 == 1)
+          for (int i = 0; i < 4; i++)
+            push_single(4'h0, 12'(random.next()), cold_address(8'hCA));
+        sweep_batch(sweep_set(round, step), round, 1);
+        step++;
+        wait_ingress();
+        await_parked();
+      end
+      if (window < 15)
+        park_singles(8);
+    end
+    crossbar.release_parked();
+  endtask
+
+  function automatic void check_sweep();
+    rcc_list first[word_t];
+    rcc_list list;
+    int uses[128];
+    int merged[128];
+    int full_rounds;
+    int short_sets;
+    int short_blocks;
+    int least_uses;
+    int least_merged;
+
+    foreach (model.lists[i]) begin
+      list = model.lists[i];
+      uses[list.id]++;
+      if (list.members.size() >= 2)
+        merged[list.id]++;
+      if (list.members.size() > 0 && (!first.exists(list.word) || first[list.word].members[0].cycle > list.members[0].cycle))
+        first[list.word] = list;
+    end
+
+    short_sets = 0;
+    for (int set = 0; set < 128; set++) begin
+      full_rounds = 0;
+      for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+        longint earliest;
+        longint latest;
+        int merged_keys;
+        merged_keys = 0;
+        earliest = 0;
+        latest = 0;
+        for (int k = 0; k < 4; k++)
+          if (first.exists(sweep_word[set][round][k])) begin
+            list = first[sweep_word[set][round][k]];
+            if (list.members.size() >= 2 && list.opcode == 4'h2) begin
+              if (merged_keys == 0 || list.members[0].cycle < earliest)
+                earliest = list.members[0].cycle;
+              if (merged_keys == 0 || list.members[0].cycle > latest)
+                latest = list.members[0].cycle;
+              merged_keys++;
+            end
+          end
+        if (merged_keys == 4 && latest - earliest < 8)
+          full_rounds++;
+      end
+      if (full_rounds < 2) begin
+        short_sets++;
+        if (short_sets <= 5)
+          fail($sformatf("sweep: set %0d held four merged lists at once in %0d rounds, expected at least 2", set, full_rounds));
+      end
+    end
+
+    short_blocks = 0;
+    for (int block = 0; block < 7 * 128; block++) begin
+      int merged_keys;
+      merged_keys = 0;
+      for (int k = 0; k < 4; k++)
+        if (first.exists(neighbour_word[block][k]) && first[neighbour_word[block][k]].members.size() >= 2)
+          merged_keys++;
+      if (merged_keys < 4) begin
+        short_blocks++;
+        if (short_blocks <= 5)
+          fail($sformatf("sweep: neighbour block %0d has %0d merged lists in its second set, expected 4", block, merged_keys));
+      end
+    end
+
+    least_uses = uses[0];
+    least_merged = merged[0];
+    for (int id = 0; id < 128; id++) begin
+      if (uses[id] < least_uses)
+        least_uses = uses[id];
+      if (merged[id] < least_merged)
+        least_merged = merged[id];
+    end
+    if (least_uses < 4 || least_merged < 2)
+      fail($sformatf("sweep: some list ID was sent %0d times and merged %0d times, expected at least 4 and 2",
+                     least_uses, least_merged));
+    $display("cycle %0d: sweep: %0d sets short of two full rounds, %0d neighbour blocks short of four merged lists",
+             cycle, short_sets, short_blocks);
+    $display("cycle %0d: sweep: every list ID sent at least %0d times and merged at least %0d times", cycle, least_uses, least_merged);
+    for (int id = 0; id < 128; id += 16) begin
+      string text;
+      text = $sformatf("sweep: IDs %0d to %0d sent/merged", id, id + 15);
+      for (int k = id; k < id + 16; k++)
+        text = {text, $sformatf(" %0d/%0d", uses[k], merged[k])};
+      $display("%s", text);
+    end
+  endfunction
+
+  task automatic run_sweep();
+    await_open();
+    set_window(8);
+    crossbar.latency_min = 6;
+    crossbar.latency_max = 12;
+    push_gap(20);
+    wait_ingress();
+
+    note($sformatf("sweep: %0d rounds over 128 sets, window 8", SWEEP_ROUNDS));
+    for (int round = 0; round < SWEEP_ROUNDS; round++)
+      for (int step = 0; step < 128; step++)
+        sweep_batch(sweep_set(round, step), round, 0);
+    wait_ingress();
+    drain(3000);
+
+    note("sweep: every set behind each set that differs from it in one index bit, window 8");
+    sweep_neighbours();
+    drain(3000);
+
+    note("sweep: list IDs in windows of eight, configuration packets behind joins, window 32");
+    set_window(32);
+    sweep_ids(SWEEP_ROUNDS, 2);
+    drain(3000);
+    check_sweep();
+  endtask
+
   // SCENARIO
   initial begin
     $display("R8: reset held for 11 cycles with no traffic, then the quarantine with no traffic");
@@ -974,6 +1274,7 @@ module rcc_tb;
       "results": run_results();
       "reset": run_reset();
       "random": run_random();
+      "sweep": run_sweep();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
