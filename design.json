@@ -3,6 +3,7 @@
   "files": [
     "rtl/rcc_pkg.sv",
     "rtl/rcc.sv",
+    "rtl/rcc_adder.sv",
     "rtl/rcc_accumulate.sv",
     "rtl/rcc_clock_gate.sv",
     "rtl/rcc_egress.sv",
@@ -51,7 +52,8 @@
       "+test=results",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

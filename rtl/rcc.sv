@@ -47,6 +47,7 @@ module rcc
   logic [11:0]                  l0_tag;
   logic [63:0]                  l0_operand;
   logic [6:0]                   window;
+  logic [6:0]                   window_next;
   logic [QUEUE_COUNT_WIDTH-1:0] egress_credit;
   logic [QUEUE_COUNT_WIDTH-1:0] response_credit;
   logic                         initial_credit_tick;
@@ -91,7 +92,6 @@ module rcc
   logic [6:0]                   acc_write_address;
   logic [63:0]                  acc_write_data;
   logic [63:0]                  l2_prefix;
-  logic                         close_go;
 
   // WAIT LIST AND LIST TABLE
   logic [8:0]                   slot_free_count;
@@ -103,8 +103,8 @@ module rcc
   logic [2:0]                   scan_read_state;
   logic [6:0]                   scan_read_open_time;
   logic [8:0]                   scan_read_place;
-  logic [6:0]                   pick_read_id;
-  logic [8:0]                   pick_read_place;
+  logic [6:0]                   close_read_id;
+  logic [8:0]                   close_read_place;
   logic [6:0]                   return_read_id;
   logic [2:0]                   return_read_state;
   logic [6:0]                   split_read_id;
@@ -211,6 +211,7 @@ module rcc
     .l0_tag              (l0_tag),
     .l0_operand          (l0_operand),
     .window              (window),
+    .window_next         (window_next),
     .l2_id_release       (l2_valid & ~l2_allocate & ~l2_single),
     .l2_egress_release   (l2_valid & ~l2_single),
     .id_release_applied  (id_release_applied),
@@ -240,7 +241,7 @@ module rcc
     .l0_source             (l0_source),
     .l0_tag                (l0_tag),
     .l0_operand            (l0_operand),
-    .window                (window),
+    .window_next           (window_next),
     .now                   (now),
     .tag_read_enable       (tag_read_enable),
     .tag_read_address      (tag_read_address),
@@ -301,7 +302,6 @@ module rcc
     .close_head_valid  (close_head_valid),
     .close_head_way    (close_head_way),
     .close_head_set    (close_head_set),
-    .close_go          (close_go),
     .acc_read_enable   (acc_read_enable),
     .acc_read_address  (acc_read_address),
     .acc_read_data     (acc_read_data),
@@ -363,8 +363,8 @@ module rcc
     .scan_read_state      (scan_read_state),
     .scan_read_open_time  (scan_read_open_time),
     .scan_read_place      (scan_read_place),
-    .pick_read_id         (pick_read_id),
-    .pick_read_place      (pick_read_place),
+    .close_read_id        (close_read_id),
+    .close_read_place     (close_read_place),
     .return_read_id       (return_read_id),
     .return_read_state    (return_read_state),
     .split_read_id        (split_read_id),
@@ -387,6 +387,7 @@ module rcc
     .scan_en             (scan_en),
     .now                 (now),
     .window              (window),
+    .l1_read             (l1_read),
     .l2_valid            (l2_valid),
     .l2_allocate         (l2_allocate),
     .l2_id               (l2_id),
@@ -397,8 +398,8 @@ module rcc
     .scan_read_state     (scan_read_state),
     .scan_read_open_time (scan_read_open_time),
     .scan_read_place     (scan_read_place),
-    .pick_read_id        (pick_read_id),
-    .pick_read_place     (pick_read_place),
+    .close_read_id       (close_read_id),
+    .close_read_place    (close_read_place),
     .close_request       (close_request),
     .scan_mark_valid     (scan_mark_valid),
     .scan_mark_id        (scan_mark_id),
@@ -412,7 +413,6 @@ module rcc
     .close_head_set      (close_head_set),
     .close_head_way      (close_head_way),
     .close_forced        (close_forced),
-    .close_go            (close_go),
     .key_read_enable     (key_read_enable),
     .key_read_address    (key_read_address),
     .key_read_data       (key_read_data),

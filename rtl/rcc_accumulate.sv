@@ -12,7 +12,6 @@ module rcc_accumulate (
   input  logic             close_head_valid,
   input  logic [1:0]       close_head_way,
   input  logic [6:0]       close_head_set,
-  output logic             close_go,
 
   // ACCUMULATOR MEMORIES
   output logic [3:0]       acc_read_enable,
@@ -35,17 +34,17 @@ module rcc_accumulate (
 
   logic        l2_write;
   logic [63:0] old_sum;
+  logic [63:0] addend;
   logic [63:0] new_sum;
   logic [63:0] sum_register;
   logic        sum_clock;
 
   // READ PORT ARBITRATION
   // A close uses its way's read port when the L1 join does not, or always once forced because the lookup then sends that join single
-  assign close_go = close_head_valid & ~l1_read[close_head_way];
-
+  // The way of a waiting close reads in every cycle, so the enable never waits for the L1 compare
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      acc_read_enable[way] = l1_read[way] | (close_go & (close_head_way == 2'(way)));
+      acc_read_enable[way] = l1_read[way] | (close_head_valid & (close_head_way == 2'(way)));
       acc_read_address[way] = l1_read[way] ? l1_set : close_head_set;
     end
   end
@@ -53,7 +52,18 @@ module rcc_accumulate (
   // L2 ADD
   assign l2_write = l2_valid & (l2_join | l2_allocate);
   assign old_sum = l2_bypass ? sum_register : acc_read_data[l2_way];
-  assign new_sum = l2_allocate ? l2_operand : old_sum + l2_operand;
+
+  // An allocation adds its operand to zero, so no select follows the adder into the heavy write data load
+  assign addend = l2_allocate ? 64'd0 : old_sum;
+
+  rcc_adder #(
+    .WIDTH (64)
+  ) u_adder (
+    .a   (addend),
+    .b   (l2_operand),
+    .sum (new_sum)
+  );
+
   assign l2_prefix = old_sum;
 
   always_comb begin

@@ -30,6 +30,7 @@ module rcc_ingress
   output logic [11:0]                  l0_tag,
   output logic [63:0]                  l0_operand,     // configuration data for a read
   output logic [6:0]                   window,
+  output logic [6:0]                   window_next,
 
   // RESOURCE EVENTS
   input  logic                         l2_id_release,
@@ -132,17 +133,23 @@ module rcc_ingress
     .gated_clk (config_clock)
   );
 
-  always_ff @(posedge config_clock) begin
+  // The lookup derives its age bounds from the window of the next cycle
+  always_comb begin
     if (reset) begin
-      window <= WINDOW_RESET;
-      class_enable <= ENABLE_RESET;
+      window_next = WINDOW_RESET;
+    end else if (l0_config_write && l0_address[5:3] == 3'd0) begin
+      window_next = window_written;
     end else begin
-      if (l0_address[5:3] == 3'd0) begin
-        window <= window_written;
-      end
-      if (l0_address[5:3] == 3'd1) begin
-        class_enable <= l0_request_operand[15:0];
-      end
+      window_next = window;
+    end
+  end
+
+  always_ff @(posedge config_clock) begin
+    window <= window_next;
+    if (reset) begin
+      class_enable <= ENABLE_RESET;
+    end else if (l0_address[5:3] == 3'd1) begin
+      class_enable <= l0_request_operand[15:0];
     end
   end
 

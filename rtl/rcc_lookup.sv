@@ -18,7 +18,7 @@ module rcc_lookup
   input  logic [11:0]       l0_source,
   input  logic [11:0]       l0_tag,
   input  logic [63:0]       l0_operand,
-  input  logic [6:0]        window,
+  input  logic [6:0]        window_next,
   output logic [6:0]        now,
 
   // TAG MEMORIES
@@ -106,6 +106,10 @@ module rcc_lookup
   logic [3:0]  forward_ahead1;
   logic [3:0]  forward_ahead2;
   logic [3:0]  same_entry_ahead;
+  logic [6:0]  now_next;
+  logic [6:0]  age_low_next;
+  logic [6:0]  age_low;           // oldest open time that passes the age test
+  logic        age_wrap;          // the passing open times wrap past zero
   logic [3:0]  stored_key_equal;
   logic [3:0]  stored_age_ok;
   logic [3:0]  key_equal;
@@ -149,6 +153,17 @@ module rcc_lookup
     end else begin
       now <= now + 7'd1;
     end
+  end
+
+  // AGE BOUNDS
+  // An age (now - open_time) mod 128 below the window means an open time from now - window + 1 up to now
+  // The bounds are registered one cycle ahead, so the L1 age test is two magnitude compares on the tag word
+  assign now_next = reset ? 7'd0 : now + 7'd1;
+  assign age_low_next = now_next - window_next + 7'd1;
+
+  always_ff @(posedge clk) begin
+    age_low <= age_low_next;
+    age_wrap <= age_low_next > now_next;
   end
 
   // TAG READ AT THE END OF L0
@@ -226,15 +241,19 @@ module rcc_lookup
   // The tag words of the two allocations ahead are not yet readable, so they replace the memory word of their way
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic [63:0] stored_word;
-    logic [6:0]  stored_age;
+    logic [6:0]  stored_time;
+    logic        above_low;
+    logic        below_now;
 
     assign stored_word = tag_read_data[way];
-    assign stored_age = now - stored_word[6:0];
+    assign stored_time = stored_word[6:0];
+    assign above_low = stored_time >= age_low;
+    assign below_now = stored_time <= now;
     assign forward_ahead1[way] = l2_valid & l2_allocate & (l2_set == l1_set) & (l2_way == 2'(way));
     assign forward_ahead2[way] = l3_allocate & (l3_set == l1_set) & (l3_way == 2'(way));
     assign same_entry_ahead[way] = l2_valid & (l2_join | l2_allocate) & (l2_set == l1_set) & (l2_way == 2'(way));
     assign stored_key_equal[way] = stored_word[63:14] == {l1_destination, l1_address[47:10]};
-    assign stored_age_ok[way] = stored_age < window;
+    assign stored_age_ok[way] = age_wrap ? (above_low | below_now) : (above_low & below_now);
 
     always_comb begin
       if (forward_ahead1[way]) begin

@@ -10,6 +10,9 @@ module rcc_scanner
   input  logic [6:0]                   now,
   input  logic [6:0]                   window,
 
+  // L1 ACCUMULATOR READS
+  input  logic [3:0]                   l1_read,
+
   // L2 STAGE
   input  logic                         l2_valid,
   input  logic                         l2_allocate,
@@ -23,8 +26,8 @@ module rcc_scanner
   input  logic [2:0]                   scan_read_state,
   input  logic [6:0]                   scan_read_open_time,
   input  logic [8:0]                   scan_read_place,
-  output logic [6:0]                   pick_read_id,
-  input  logic [8:0]                   pick_read_place,
+  output logic [6:0]                   close_read_id,
+  input  logic [8:0]                   close_read_place,
   input  logic [LIST_COUNT-1:0]        close_request,
 
   // EXPIRY MARKS
@@ -44,7 +47,6 @@ module rcc_scanner
   output logic [6:0]                   close_head_set,
   output logic [1:0]                   close_head_way,
   output logic                         close_forced,
-  input  logic                         close_go,
 
   // KEY AND SUM READS
   output logic                         key_read_enable,
@@ -71,13 +73,17 @@ module rcc_scanner
   logic [6:0]  order_time [ORDER_DEPTH];
   logic [5:0]  order_write_pointer;
   logic [5:0]  order_read_pointer;
+  logic [5:0]  head_pointer;
   logic [6:0]  order_count;
   logic        order_push;
   logic        order_pop;
+  logic        head_valid;
+  logic [6:0]  head_id;         // copy of the queue entry at the read pointer
   logic [6:0]  head_time;
   logic        expired;
   logic        mark;
   logic        order_clock;
+  logic        head_clock;
   logic        mark_clock;
 
   // CLOSE REQUESTS AND CANDIDATES
@@ -85,12 +91,13 @@ module rcc_scanner
   logic        pick_found;
   logic [6:0]  pick_index;
   logic [6:0]  pick_pointer;
-  logic [6:0]  candidate_id  [2];
-  logic [6:0]  candidate_set [2];
-  logic [1:0]  candidate_way [2];
+  logic [6:0]  candidate_id [2];
   logic [1:0]  candidate_count;
-  logic [1:0]  count_after_go;
+  logic [1:0]  count_after_pop;
+  logic [6:0]  close_head_id;
+  logic        close_go;
   logic [4:0]  wait_count;
+  logic [4:0]  head_wait;
   logic        candidate_clock;
   logic        wait_clock;
 
@@ -128,10 +135,12 @@ module rcc_scanner
     assign order_time[entry] = time_q;
   end
 
-  assign scan_read_id = order_id[order_read_pointer];
-  assign head_time = order_time[order_read_pointer];
-  assign expired = (order_count != 7'd0) & (7'(now - head_time) >= window);
+  // HEAD REGISTER
+  // The head entry is kept in a register beside the queue, so the list table is read by a register
+  // A list pushed into an empty queue reaches the head one edge later, long before its window can end
+  assign expired = head_valid & (7'(now - head_time) >= window);
   assign order_pop = expired;
+  assign head_pointer = order_pop ? order_read_pointer + 6'd1 : order_read_pointer;
 
   rcc_clock_gate u_order_gate (
     .clk       (clk),
@@ -152,17 +161,33 @@ module rcc_scanner
     end
   end
 
+  rcc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (order_pop | (~head_valid & (order_count != 7'd0)) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= ~order_pop | (order_count != 7'd1);
+    end
+    head_id <= order_id[head_pointer];
+    head_time <= order_time[head_pointer];
+  end
+
   // EXPIRY MARK
   // A list closed early by the lookup or reused since leaves a stale head, which the state and open time reject
+  assign scan_read_id = head_id;
   assign mark = expired
               & (scan_read_state == LIST_OPEN)
               & (scan_read_open_time == head_time)
-              & ~(l2_valid & l2_mark_valid & (l2_mark_id == scan_read_id));
+              & ~(l2_valid & l2_mark_valid & (l2_mark_id == head_id));
 
-  assign scan_entry_valid = mark;
-  assign scan_entry_set = scan_read_place[8:2];
-  assign scan_entry_way = scan_read_place[1:0];
-
+  // The mark is registered before it reaches the entry state, so the entry turns CLOSING one cycle after the age test decided
+  // A join at L1 in that cycle has written its sum by the second edge, before any close of the list can read
   rcc_clock_gate u_mark_gate (
     .clk       (clk),
     .enable    (mark | scan_mark_valid | reset),
@@ -176,8 +201,12 @@ module rcc_scanner
     end else begin
       scan_mark_valid <= mark;
     end
-    scan_mark_id <= scan_read_id;
+    scan_mark_id <= head_id;
+    scan_entry_set <= scan_read_place[8:2];
+    scan_entry_way <= scan_read_place[1:0];
   end
+
+  assign scan_entry_valid = scan_mark_valid;
 
   // CLOSE REQUESTS
   rcc_round_robin #(
@@ -190,8 +219,7 @@ module rcc_scanner
   );
 
   // The candidate takes its egress entry when picked and leaves one for the request that in_ready may admit
-  assign close_pick = pick_found & (candidate_count != 2'd2) & (egress_credit > QUEUE_COUNT_WIDTH'(in_ready));
-  assign pick_read_id = pick_index;
+  assign close_pick = pick_found & (count_after_pop != 2'd2) & (egress_credit > QUEUE_COUNT_WIDTH'(in_ready));
 
   for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_pending
     logic pending_clock;
@@ -221,11 +249,12 @@ module rcc_scanner
   end
 
   // CANDIDATE QUEUE OF TWO
-  assign count_after_go = candidate_count - 2'(close_go);
+  // A close that read in the last cycle leaves the queue at the next edge, and until then the entry behind it is the head
+  assign count_after_pop = candidate_count - 2'(c1_valid);
 
   rcc_clock_gate u_candidate_gate (
     .clk       (clk),
-    .enable    (close_pick | close_go | reset),
+    .enable    (close_pick | c1_valid | reset),
     .scan_en   (scan_en),
     .gated_clk (candidate_clock)
   );
@@ -235,29 +264,36 @@ module rcc_scanner
       candidate_count <= 2'd0;
       pick_pointer <= 7'd0;
     end else begin
-      candidate_count <= count_after_go + 2'(close_pick);
+      candidate_count <= count_after_pop + 2'(close_pick);
       if (close_pick) begin
         pick_pointer <= pick_index + 7'd1;
       end
     end
-    if (close_go) begin
+    if (c1_valid) begin
       candidate_id[0] <= candidate_id[1];
-      candidate_set[0] <= candidate_set[1];
-      candidate_way[0] <= candidate_way[1];
     end
     if (close_pick) begin
-      candidate_id[count_after_go[0]] <= pick_index;
-      candidate_set[count_after_go[0]] <= pick_read_place[8:2];
-      candidate_way[count_after_go[0]] <= pick_read_place[1:0];
+      candidate_id[count_after_pop[0]] <= pick_index;
     end
   end
 
-  assign close_head_valid = candidate_count != 2'd0;
-  assign close_head_set = candidate_set[0];
-  assign close_head_way = candidate_way[0];
+  assign close_head_valid = count_after_pop != 2'd0;
+  assign close_head_id = c1_valid ? candidate_id[1] : candidate_id[0];
+
+  // The set and way of a CLOSING list stay in the list table until the close, so the head reads them there
+  assign close_read_id = close_head_id;
+  assign close_head_set = close_read_place[8:2];
+  assign close_head_way = close_read_place[1:0];
+
+  // READ OUTCOME
+  // Only the C1 valid flop waits for the L1 read of this cycle, and the rest of the engine follows it one edge later
+  assign close_go = close_head_valid & ~l1_read[close_head_way];
 
   // FORCED CLOSE
   // A close blocked by joins for 16 cycles takes its accumulator port, and the join to that way goes single
+  assign head_wait = c1_valid ? 5'd0 : wait_count;
+  assign close_forced = head_wait == 5'(FORCE_CYCLES);
+
   rcc_clock_gate u_wait_gate (
     .clk       (clk),
     .enable    (close_head_valid | (wait_count != 5'd0) | reset),
@@ -268,23 +304,21 @@ module rcc_scanner
   always_ff @(posedge wait_clock) begin
     if (reset) begin
       wait_count <= 5'd0;
-    end else if (close_go || !close_head_valid) begin
+    end else if (!close_head_valid) begin
       wait_count <= 5'd0;
-    end else if (wait_count != 5'(FORCE_CYCLES)) begin
-      wait_count <= wait_count + 5'd1;
+    end else if (!close_forced) begin
+      wait_count <= head_wait + 5'd1;
     end
   end
 
-  assign close_forced = wait_count == 5'(FORCE_CYCLES);
-
   // KEY READ, REPEATED WHILE THE HEAD CANDIDATE WAITS
   assign key_read_enable = close_head_valid;
-  assign key_read_address = candidate_id[0];
+  assign key_read_address = close_head_id;
 
   // C1 REGISTER
   rcc_clock_gate u_c1_valid_gate (
     .clk       (clk),
-    .enable    (close_go | c1_valid | reset),
+    .enable    (close_head_valid | c1_valid | reset),
     .scan_en   (scan_en),
     .gated_clk (c1_valid_clock)
   );
@@ -299,15 +333,15 @@ module rcc_scanner
 
   rcc_clock_gate u_c1_gate (
     .clk       (clk),
-    .enable    (close_go | reset),
+    .enable    (close_head_valid | reset),
     .scan_en   (scan_en),
     .gated_clk (c1_clock)
   );
 
   always_ff @(posedge c1_clock) begin
-    c1_id <= candidate_id[0];
-    c1_set <= candidate_set[0];
-    c1_way <= candidate_way[0];
+    c1_id <= close_head_id;
+    c1_set <= close_head_set;
+    c1_way <= close_head_way;
   end
 
   // MERGED ADD

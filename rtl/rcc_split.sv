@@ -52,6 +52,11 @@ module rcc_split
   logic        first_found;
   logic [6:0]  first_index;
   logic [6:0]  first_pointer;
+  logic        first_candidate_valid;
+  logic [6:0]  first_candidate_id;
+  logic        first_candidate_free;
+  logic        first_load;
+  logic        accept_direct;
   logic        first_issue;
   logic        fp1_valid;
   logic [6:0]  fp1_id;
@@ -59,6 +64,7 @@ module rcc_split
   logic [8:0]  first_link;
   logic        first_last;
   logic        first_clock;
+  logic        first_valid_clock;
   logic        fp1_clock;
   logic        fp1_valid_clock;
 
@@ -67,7 +73,18 @@ module rcc_split
   logic        walk_found;
   logic [6:0]  walk_index;
   logic [6:0]  walk_pointer;
+  logic        walk_load;
+  logic        pick_valid;      // list picked for the walk, its place not yet read
+  logic [6:0]  pick_id;
+  logic        walk_take;
   logic        walk_denied;
+  logic        next_valid;      // next list to walk, with place, tail and value at hand
+  logic [6:0]  next_id;
+  logic [8:0]  next_place;
+  logic [8:0]  next_tail;
+  logic [63:0] next_value;
+  logic        next_value_due;  // the result store returns the value in this cycle
+  logic        cursor_direct;
   logic [6:0]  walk_id;
   logic [8:0]  walk_tail;
   logic [63:0] walk_value;
@@ -81,14 +98,17 @@ module rcc_split
   logic        walk_start;
   logic        walk_issue;
   logic [8:0]  issue_slot;
+  logic        pick_clock;
+  logic        pick_valid_clock;
+  logic        next_clock;
+  logic        next_valid_clock;
+  logic        next_value_clock;
   logic        walk_clock;
   logic        list_clock;
-  logic        value_clock;
 
   // W1 AND W2 REGISTERS
   logic        w1_valid;
   logic [8:0]  w1_slot;
-  logic        w1_first;
   logic [6:0]  w1_id;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] w1_member;     // member word in bits 36:0
@@ -96,7 +116,6 @@ module rcc_split
   logic [63:0] w1_prefix;
   logic [8:0]  w1_link;
   logic        w1_last;
-  logic [63:0] w1_value;
   logic        w2_valid;
   logic [63:0] w2_value;
   logic [63:0] w2_prefix;
@@ -107,6 +126,7 @@ module rcc_split
   logic [8:0]  w2_slot;
   logic [8:0]  w2_link;
   logic [6:0]  w2_id;
+  logic [63:0] member_value;
   logic        w1_clock;
   logic        w1_valid_clock;
   logic        w2_clock;
@@ -123,15 +143,21 @@ module rcc_split
   );
 
   // The priority buffer holds three, so an issue now always finds room two cycles later
-  // A walk start refused last cycle gets the result port once, which delays a first member by one cycle at most
-  assign first_issue = first_found & ((3'(priority_count) + 3'(fp1_valid)) <= 3'd2) & ~walk_denied;
+  // A walk refused the result port last cycle gets it once, which delays a first member by one cycle at most
+  assign first_issue = first_candidate_valid & ((3'(priority_count) + 3'(fp1_valid)) <= 3'd2) & ~walk_denied;
+
+  // The pick is registered in the first candidate before it reads the memories
+  // A result accepted while nothing waits goes straight into the candidate, so the pick costs no cycle
+  assign first_candidate_free = ~first_candidate_valid | first_issue;
+  assign first_load = first_found & first_candidate_free;
+  assign accept_direct = accept_valid & first_candidate_free & ~first_found;
 
   for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_first_pending
     logic pending_clock;
 
     rcc_clock_gate u_pending_gate (
       .clk       (clk),
-      .enable    ((accept_valid & (accept_id[6:5] == 2'(group))) | (first_issue & (first_index[6:5] == 2'(group))) | reset),
+      .enable    ((accept_valid & (accept_id[6:5] == 2'(group))) | (first_load & (first_index[6:5] == 2'(group))) | reset),
       .scan_en   (scan_en),
       .gated_clk (pending_clock)
     );
@@ -142,9 +168,9 @@ module rcc_split
       for (int bit_index = 0; bit_index < 32; bit_index++) begin
         if (reset) begin
           pending_q[bit_index] <= 1'b0;
-        end else if (accept_valid && accept_id == 7'(group*32 + bit_index)) begin
+        end else if (accept_valid && !accept_direct && accept_id == 7'(group*32 + bit_index)) begin
           pending_q[bit_index] <= 1'b1;
-        end else if (first_issue && first_index == 7'(group*32 + bit_index)) begin
+        end else if (first_load && first_index == 7'(group*32 + bit_index)) begin
           pending_q[bit_index] <= 1'b0;
         end
       end
@@ -153,24 +179,40 @@ module rcc_split
     assign first_pending[group*32 +: 32] = pending_q;
   end
 
+  // FIRST CANDIDATE
+  rcc_clock_gate u_first_valid_gate (
+    .clk       (clk),
+    .enable    (first_load | accept_direct | first_issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (first_valid_clock)
+  );
+
+  always_ff @(posedge first_valid_clock) begin
+    if (reset) begin
+      first_candidate_valid <= 1'b0;
+      first_pointer <= 7'd0;
+    end else begin
+      first_candidate_valid <= first_load | accept_direct | ~first_candidate_free;
+      if (first_load) begin
+        first_pointer <= first_index + 7'd1;
+      end
+    end
+  end
+
   rcc_clock_gate u_first_gate (
     .clk       (clk),
-    .enable    (first_issue | reset),
+    .enable    (first_load | accept_direct | reset),
     .scan_en   (scan_en),
     .gated_clk (first_clock)
   );
 
   always_ff @(posedge first_clock) begin
-    if (reset) begin
-      first_pointer <= 7'd0;
-    end else begin
-      first_pointer <= first_index + 7'd1;
-    end
+    first_candidate_id <= first_load ? first_index : accept_id;
   end
 
   // SHARED READS OF THE RESULT STORE AND THE LIST TABLE
-  assign split_read_id = first_issue ? first_index : walk_index;
-  assign result_read_enable = first_issue | walk_start;
+  assign split_read_id = first_issue ? first_candidate_id : pick_id;
+  assign result_read_enable = first_issue | walk_take;
   assign result_read_address = split_read_id;
 
   // FP1 REGISTER
@@ -197,7 +239,7 @@ module rcc_split
   );
 
   always_ff @(posedge fp1_clock) begin
-    fp1_id <= first_index;
+    fp1_id <= first_candidate_id;
     fp1_tail <= split_read_tail;
   end
 
@@ -227,12 +269,15 @@ module rcc_split
     .index   (walk_index)
   );
 
+  // A list whose first member leaves while the walk has nothing queued goes straight to the next list register
+  assign cursor_direct = cursor_valid & (~next_valid | walk_start) & ~pick_valid & ~walk_found;
+
   for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_walk_pending
     logic pending_clock;
 
     rcc_clock_gate u_pending_gate (
       .clk       (clk),
-      .enable    ((cursor_valid & (cursor_id[6:5] == 2'(group))) | (walk_start & (walk_index[6:5] == 2'(group))) | reset),
+      .enable    ((cursor_valid & (cursor_id[6:5] == 2'(group))) | (walk_load & (walk_index[6:5] == 2'(group))) | reset),
       .scan_en   (scan_en),
       .gated_clk (pending_clock)
     );
@@ -243,15 +288,99 @@ module rcc_split
       for (int bit_index = 0; bit_index < 32; bit_index++) begin
         if (reset) begin
           pending_q[bit_index] <= 1'b0;
-        end else if (cursor_valid && cursor_id == 7'(group*32 + bit_index)) begin
+        end else if (cursor_valid && !cursor_direct && cursor_id == 7'(group*32 + bit_index)) begin
           pending_q[bit_index] <= 1'b1;
-        end else if (walk_start && walk_index == 7'(group*32 + bit_index)) begin
+        end else if (walk_load && walk_index == 7'(group*32 + bit_index)) begin
           pending_q[bit_index] <= 1'b0;
         end
       end
     end
 
     assign walk_pending[group*32 +: 32] = pending_q;
+  end
+
+  // PICK REGISTER
+  // The pick is registered before it reads the list table, and the table read is registered before it addresses a bank
+  assign walk_take = pick_valid & ~next_valid & ~first_issue;
+  assign walk_load = walk_found & (~pick_valid | walk_take);
+
+  rcc_clock_gate u_pick_valid_gate (
+    .clk       (clk),
+    .enable    (walk_load | pick_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (pick_valid_clock)
+  );
+
+  always_ff @(posedge pick_valid_clock) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      walk_pointer <= 7'd0;
+    end else begin
+      pick_valid <= walk_load | (pick_valid & ~walk_take);
+      if (walk_load) begin
+        walk_pointer <= walk_index + 7'd1;
+      end
+    end
+  end
+
+  rcc_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (walk_load | reset),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    pick_id <= walk_index;
+  end
+
+  // NEXT LIST REGISTER
+  rcc_clock_gate u_next_valid_gate (
+    .clk       (clk),
+    .enable    (walk_take | cursor_direct | next_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (next_valid_clock)
+  );
+
+  always_ff @(posedge next_valid_clock) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+      next_value_due <= 1'b0;
+    end else begin
+      next_valid <= walk_take | cursor_direct | (next_valid & ~walk_start);
+      next_value_due <= walk_take;
+    end
+  end
+
+  rcc_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (walk_take | cursor_direct | reset),
+    .scan_en   (scan_en),
+    .gated_clk (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    if (walk_take) begin
+      next_id <= pick_id;
+      next_place <= split_read_place;
+      next_tail <= split_read_tail;
+    end else begin
+      next_id <= fp1_id;
+      next_place <= first_link;
+      next_tail <= fp1_tail;
+    end
+  end
+
+  // The value comes from the result store in the cycle after a take, or with the first member
+  rcc_clock_gate u_next_value_gate (
+    .clk       (clk),
+    .enable    (next_value_due | cursor_direct | reset),
+    .scan_en   (scan_en),
+    .gated_clk (next_value_clock)
+  );
+
+  always_ff @(posedge next_value_clock) begin
+    next_value <= result_read_data;
   end
 
   // W1 DATA
@@ -275,13 +404,12 @@ module rcc_split
 
   assign w1_link = w1_member[8:0];
   assign w1_last = w1_link == walk_tail;
-  assign w1_value = w1_first ? result_read_data : walk_value;
 
   // WALK ISSUE
   // The next member is read as soon as the link arrives, and a link that finds no response credit is kept for later
   assign continue_list = w1_valid & ~w1_last;
   assign in_progress = continue_list | saved_valid;
-  assign start_possible = walk_found & ~first_issue & ~in_progress;
+  assign start_possible = next_valid & ~in_progress;
   assign walk_issue = (in_progress | start_possible) & (held_credit != 2'd0);
   assign walk_start = start_possible & (held_credit != 2'd0);
 
@@ -291,14 +419,14 @@ module rcc_split
     end else if (saved_valid) begin
       issue_slot = saved_slot;
     end else begin
-      issue_slot = split_read_place;
+      issue_slot = next_place;
     end
   end
 
   // Bank 0 holds the heads, which only the first member path reads
   always_comb begin
     member_read_enable[0] = first_issue;
-    member_read_address[0] = first_index;
+    member_read_address[0] = first_candidate_id;
     for (int bank = 1; bank < 4; bank++) begin
       member_read_enable[bank] = walk_issue & (issue_slot[8:7] == 2'(bank));
       member_read_address[bank] = issue_slot[6:0];
@@ -310,7 +438,7 @@ module rcc_split
 
   // RESPONSE CREDITS HELD BY THE WALK
   // Two credits are held ahead of the reads, so the late link compare never reaches the ready logic
-  assign has_work = (|walk_pending) | saved_valid | w1_valid;
+  assign has_work = walk_found | pick_valid | next_valid | saved_valid | w1_valid;
   assign walk_credit_take = has_work & (held_credit != 2'd2) & (response_credit > QUEUE_COUNT_WIDTH'(in_ready));
   assign walk_credit_return = has_work ? 2'd0 : held_credit;
 
@@ -326,7 +454,6 @@ module rcc_split
       held_credit <= 2'd0;
       saved_valid <= 1'b0;
       walk_denied <= 1'b0;
-      walk_pointer <= 7'd0;
     end else begin
       held_credit <= held_credit + 2'(walk_credit_take) - 2'(walk_issue) - walk_credit_return;
       if (continue_list && !walk_issue) begin
@@ -334,16 +461,14 @@ module rcc_split
       end else if (saved_valid && walk_issue) begin
         saved_valid <= 1'b0;
       end
-      walk_denied <= walk_found & ~in_progress & (held_credit != 2'd0) & first_issue;
-      if (walk_start) begin
-        walk_pointer <= walk_index + 7'd1;
-      end
+      walk_denied <= pick_valid & ~next_valid & first_issue;
     end
     if (continue_list && !walk_issue) begin
       saved_slot <= w1_link;
     end
   end
 
+  // LIST IN WALK
   rcc_clock_gate u_list_gate (
     .clk       (clk),
     .enable    (walk_start | reset),
@@ -352,19 +477,9 @@ module rcc_split
   );
 
   always_ff @(posedge list_clock) begin
-    walk_id <= walk_index;
-    walk_tail <= split_read_tail;
-  end
-
-  rcc_clock_gate u_value_gate (
-    .clk       (clk),
-    .enable    ((w1_valid & w1_first) | reset),
-    .scan_en   (scan_en),
-    .gated_clk (value_clock)
-  );
-
-  always_ff @(posedge value_clock) begin
-    walk_value <= result_read_data;
+    walk_id <= next_id;
+    walk_tail <= next_tail;
+    walk_value <= next_value_due ? result_read_data : next_value;
   end
 
   // W1 REGISTER
@@ -392,8 +507,7 @@ module rcc_split
 
   always_ff @(posedge w1_clock) begin
     w1_slot <= issue_slot;
-    w1_first <= walk_start;
-    w1_id <= walk_start ? walk_index : walk_id;
+    w1_id <= walk_start ? next_id : walk_id;
   end
 
   // W2 REGISTER
@@ -420,7 +534,7 @@ module rcc_split
   );
 
   always_ff @(posedge w2_clock) begin
-    w2_value <= w1_value;
+    w2_value <= walk_value;
     w2_prefix <= w1_prefix;
     w2_opcode <= w1_member[12:9];
     w2_tag <= w1_member[24:13];
@@ -432,13 +546,21 @@ module rcc_split
   end
 
   // MEMBER RESPONSE
+  rcc_adder #(
+    .WIDTH (64)
+  ) u_member_adder (
+    .a   (w2_value),
+    .b   (w2_prefix),
+    .sum (member_value)
+  );
+
   assign walk_push_valid = w2_valid;
   assign walk_push.release_list = w2_last;
   assign walk_push.list_id = w2_id;
   assign walk_push.opcode = w2_opcode;
   assign walk_push.tag = w2_tag;
   assign walk_push.source = w2_source;
-  assign walk_push.value = w2_value + w2_prefix;
+  assign walk_push.value = member_value;
 
   // SLOT RELEASES
   // The reserved tail of a list is the link of its last member, so it is released when that member is split

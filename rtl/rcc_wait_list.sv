@@ -55,8 +55,8 @@ module rcc_wait_list
   output logic [2:0]       scan_read_state,
   output logic [6:0]       scan_read_open_time,
   output logic [8:0]       scan_read_place,
-  input  logic [6:0]       pick_read_id,
-  output logic [8:0]       pick_read_place,
+  input  logic [6:0]       close_read_id,
+  output logic [8:0]       close_read_place,
   input  logic [6:0]       return_read_id,
   output logic [2:0]       return_read_state,
   input  logic [6:0]       split_read_id,
@@ -236,7 +236,7 @@ module rcc_wait_list
   assign scan_read_state = list_state[scan_read_id];
   assign scan_read_open_time = list_open_time[scan_read_id];
   assign scan_read_place = list_place[scan_read_id];
-  assign pick_read_place = list_place[pick_read_id];
+  assign close_read_place = list_place[close_read_id];
   assign return_read_state = list_state[return_read_id];
   assign split_read_tail = list_tail[split_read_id];
   assign split_read_place = list_place[split_read_id];
