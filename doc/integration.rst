@@ -1,7 +1,7 @@
 Snakefly-RCC integration notes
 ==============================
 
-Snakefly-RCC is a flat hard block, one in each port of the switch, placed between the port's ingress buffer on its west edge and the crossbar port on its east edge. The first floorplan makes it 114 x 228 um, with west and east as the long edges, and the first synthesis fixes the final size. This first version gives the rules that the chip must keep at the block's pins. What the block does at its ports is in the Snakefly-RCC interface note, and its internals are in the Snakefly-RCC specification.
+Snakefly-RCC is a flat hard block, one in each port of the switch, placed between the port's ingress buffer on its west edge and the crossbar port on its east edge. The first floorplan run made it 117.18 x 234.36 um, with west and east as the long edges, and the flow sizes it again from each synthesis. These notes give the rules that the chip must keep at the block's pins. What the block does at its ports is in the Snakefly-RCC interface note, and its internals are in the Snakefly-RCC specification.
 
 Clock
 -----
@@ -15,12 +15,13 @@ Clock
 Reset
 -----
 
-- ``rst_n`` is active low and asynchronous at the pin, on the north edge. The block synchronizes it with two flops, so its internal reset ends 2 or 3 edges after the pin rises. The least low time is given in the Snakefly-RCC specification, section Reset, and ``clk`` must run while ``rst_n`` is low.
+- ``rst_n`` is active low and asynchronous at the pin, on the north edge. The block samples it with two flops, so its internal reset starts and ends 2 or 3 edges after the pin falls or rises. The least low time is given in the Snakefly-RCC specification, section Reset, and ``clk`` must run while ``rst_n`` is low.
+- ``in_ready``, ``rsp_valid``, ``xreq_valid`` and ``xret_credit`` are low from the first cycle of the internal reset. A request transferred at the edge where ``in_ready`` falls gets no response.
 - The crossbar port is reset together with the block. A reset of the block alone is not supported.
 - The internal resets of the block and of the crossbar port must end within 16 cycles of each other.
-- Each side grants its initial credits 16 cycles after its own reset ends, so the credits never reach a side that is still in reset.
-- ``in_ready`` stays low for 4096 cycles (4.6 us) after the block's reset ends. The port's ingress buffer must hold its requests for that long.
-- The crossbar port must not deliver a result later than 4096 cycles after the block's reset ends for any request sent before the reset. The block drops results in those cycles, but a later one could meet a list ID that has been reused. The simplest way to meet this rule is for the crossbar port to discard, at its own reset, every result of an earlier request.
+- Each side grants its initial credits no earlier than 16 cycles after its own reset ends, so the credits never reach a side that is still in reset. The block's 8 result credits are high in cycles 16 to 23, counting the first cycle after its internal reset as cycle 0. It counts request credits from cycle 0.
+- ``in_ready`` stays low in cycles 0 to 4095 (4.6 us). The port's ingress buffer must hold its requests for that long.
+- The crossbar port must not deliver a result of a request sent before the reset later than cycle 4095. The block drops every result in those cycles and returns its credit, but a later one could meet a list ID that has been reused. The simplest way to meet this rule is for the crossbar port to discard, at its own reset, every result of an earlier request.
 
 Credits
 -------
@@ -39,12 +40,19 @@ Both crossbar channels use credits, one credit for each cycle in which the credi
      - ``xreq_credit``
      - crossbar port
      - at most 63 outstanding
-     - The block sends a flit two cycles after a credit pulse. For one flit per cycle the crossbar port must keep as many credits outstanding as the cycles of its credit loop, from a flit leaving the block to its credit reaching the block, plus 2.
+     - ``xreq_credit`` is registered, so a flit can have ``xreq_valid`` high three cycles after the cycle in which its credit pulse is high. For one flit per cycle the crossbar port must keep as many credits outstanding as the cycles from a flit's ``xreq_valid`` to the pulse of its credit, plus 3.
    * - result credits
      - ``xret_credit``
      - block
      - 8
-     - The block returns a credit two cycles after each result, accepted or dropped. For one result per cycle the crossbar port must send a result within 6 cycles of receiving a credit. The block holds credits back for a while when further members of a list wait (Snakefly-RCC interface note, section Responses).
+     - The block returns a credit in the second cycle after each result, accepted or dropped. For one result per cycle the crossbar port must send a result within 6 cycles of receiving a credit. The block holds credits back while further members of a list starve (Snakefly-RCC interface note, section Responses).
+
+Results
+-------
+
+- The crossbar port must deliver each result at most once. The block drops a duplicate only while its list ID waits for no result. Once the ID has been reused and its new request sent, a duplicate is taken as the result of that request.
+- A request counts as outstanding from the edge at which the crossbar port samples its flit. A result that arrives before that edge is dropped.
+- While the block withholds result credits, the results of the credits already granted still arrive, and their first responses go ahead of a waiting further member. Such a member can wait for 32 cycles of first responses plus the first responses of up to 8 credited results and of the results already accepted. The port logic must not rely on a shorter wait.
 
 Pins
 ----
@@ -96,7 +104,7 @@ Power
 Scan
 ----
 
-- The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop (about 607 flops each, 6.1 us per load at 100 MHz).
+- The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop (about 650 flops each, 6.5 us per load at 100 MHz).
 - ``scan_en`` is high during shift and must be low in functional operation. It is also the test enable of every clock gate.
 - State after shift is undefined, so the block must be reset before functional use.
 - The 17 macros are not on the chains and have no test mode.

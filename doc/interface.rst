@@ -191,11 +191,13 @@ Requests to one key are gathered in a list. Each list has a list ID (0 to 127) a
 Exceptions, each caused by resources inside the block:
 
 - Full set. Keys fall into 128 sets by ``destination[6:0] ^ address[9:3]``, and a set holds four lists that are open or waiting to close. A request that would open a list in a full set is single.
-- Empty slot pool. The wait list has 384 pool slots. An open list holds one pool slot for its next member. A request that finds no free pool slot, counting the slots claimed by the two requests ahead of it, is single. The join that takes the last free slot closes its list, so the next request to that key opens a new list or is single.
-- Forced close. Each way has one accumulator read port, shared by all 128 sets. A close that has waited 16 cycles for the port of its way takes it, and a request that would join a list in that way, in any set, in that cycle is single.
+- Empty slot pool. The wait list has 384 pool slots. An open list holds one pool slot for its next member, and every member but the first holds one. A request that finds no free pool slot, counting the slots claimed by the two requests ahead of it, is single. The join that takes the last free slot closes its list, so the next request to that key opens a new list or is single. A member's slot is free again once the block has read the member to make its response, and the slot held for a list's next member once its last member has been read. Both are free again by the time that member's response is transferred.
+- Forced close. Each way has one accumulator read port for all 128 sets. A close that has waited 16 cycles for the port of its way takes it, and a request that would join a list in that way, in any set, in that cycle is single.
 - Expired list. A request whose key matches an open list with ``C - F >= W`` closes that list and opens a new one. One key never has two open lists.
 
-A list closes when the window ends (``C - F >= W`` for the current cycle and window) or for one of the exceptions above. Every list sends exactly one merged add, even a list of one member. Whether a request joins a list that expired under a smaller window and would pass the age test under a larger window written since is free: it may join, or the list may already have closed and the request opens a new one. This happens only when a configuration write raises the window while lists are open.
+A list closes when the window ends or for one of the exceptions above. The window ends in the first cycle ``C`` with ``C - F >= W``, where ``W`` is the window in force in cycle ``C`` (the ``WINDOW`` value after every configuration write transferred before ``C``), the same one that a request transferred in ``C`` uses. Every list sends exactly one merged add, even a list of one member. Whether a request joins a list that expired under a smaller window and would pass the age test under a larger window written since is free: it may join, or the list may already have closed and the request opens a new one. This happens only when a configuration write raises the window while lists are open.
+
+A closed list is waiting to close, and holds its place in the set, until the block reads its sum for the merged add. The merged add leaves for the crossbar after that read, so the closed list no longer holds its place for a request transferred three cycles before the crossbar samples the merged add, or later.
 
 Crossbar requests
 -----------------
@@ -204,7 +206,7 @@ The crossbar flit of a list (merged add) carries the key's destination, the addr
 
 The crossbar flit of a single request carries its destination, address, opcode and operand unchanged, source 0, reserved bits 0 and the tag ``{5'b0, ID}``. A single request holds a list ID of its own.
 
-An ID is held from the cycle its list opens (or its single request is accepted) until the last response of the list has been sent. No two requests outstanding at the crossbar share an ID.
+An ID is held from the cycle its list opens (or its single request is accepted) until the last response of the list has been transferred on the response channel. A request is outstanding at the crossbar from the edge at which the crossbar samples its flit (``xreq_valid`` high) until a result is accepted for it. No two requests outstanding at the crossbar share an ID.
 
 Merged adds and single requests leave in the order in which lists close and singles pass the pipeline. That order is free for the testbench.
 
@@ -219,34 +221,47 @@ Every request that is not a configuration write gets exactly one response, unles
 
 The members of one list are answered in join order. Responses of different lists, single requests and configuration reads may interleave in any order. Requests to one address that are not in one list (a single request, a request after a close, a request in a full set) reach the crossbar in any order.
 
-First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is high from ``A`` on, and no first response of an earlier result is still waiting, the first member's response is transferred no later than edge ``A + 8``.
+First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is high at every edge from ``A`` on, and no first response of an earlier result is still waiting, the first member's response is transferred no later than edge ``A + 8``. A single request's response counts as a first response. An earlier first response that is transferred at edge ``A`` itself counts as still waiting.
 
-Further members are not starved. When a member other than the first of a list has waited 32 cycles while first responses took the channel, the block withholds return credits until such a member has been sent, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results.
+Further members are not starved. The block counts the cycles in which a first response takes the channel while a further member or a configuration read waits behind it. At 32 it withholds return credits until a response that waited has been transferred, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results. A further member that waits with ``rsp_ready`` high is overtaken by at most the first responses of those 32 cycles plus those of the results already credited to the crossbar port (at most 8) or already accepted.
 
 Flow control
 ------------
 
-Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. The block never stalls a request once accepted. ``in_ready`` is low when a request accepted now might find no free list ID, no free egress entry or, for a configuration read, no free response entry, counting the claims of the requests already accepted.
+Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. The block never stalls a request once accepted. ``in_ready`` is high exactly when the block is out of reset and past the quarantine after it, and when, after the claims of the packets already accepted and of its own closes and responses in flight, it has at least one free list ID, one free entry in its queue to the crossbar and one free entry in its response queue. Every packet counts as a possible configuration read, because ``in_ready`` is set before the packet is seen.
 
 Responses. Once ``rsp_valid`` is high it stays high, with ``rsp_flit`` unchanged, until the transfer.
 
 Crossbar requests. The block holds a count of crossbar credits, zero after reset, and adds one for every cycle in which ``xreq_credit`` is high. It sends a flit (``xreq_valid`` high for one cycle) only with a credit, and each flit uses one. The crossbar port must never grant more than 63 credits outstanding.
 
-Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, starting 16 cycles after its reset ends. It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later only while credits are withheld as stated above.
+Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, in cycles 16 to 23 after its reset ends (section Reset). It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later only while credits are withheld as stated above.
 
-A result is accepted when its list ID has a request outstanding at the crossbar with no result accepted for it yet. Any other result (an ID that is free, a list already being split, a duplicate) is dropped, its credit is returned and no response follows.
+A result is accepted when its list ID has a request outstanding at the crossbar with no result accepted for it yet, and a result transferred at the edge that makes the request outstanding is accepted. Any other result (an ID that is free, a request not yet sampled by the crossbar, a list already being split, a duplicate) is dropped, its credit is returned and no response follows. A duplicate is dropped only while its ID does not wait for a result. Once the ID has been reused and its new request sent, a duplicate is taken as the new request's result, so the crossbar port must deliver each result at most once.
 
 Reset
 -----
 
-``rst_n`` is synchronized by two flops. The block's internal reset lasts while the synchronized ``rst_n`` is low. In reset:
+``rst_n`` is sampled by two flops in series. Let ``F`` be the first edge at which the first flop samples ``rst_n`` low and ``R`` the first edge at which it samples ``rst_n`` high again. The internal reset lasts from edge ``F + 1`` to edge ``R + 1``, and cycle 0 is the first cycle after edge ``R + 1``.
 
-- ``in_ready``, ``rsp_valid``, ``xreq_valid`` and ``xret_credit`` are low.
-- ``xreq_credit`` and ``xret_valid`` are ignored.
-- Every list ends. Requests accepted before the reset get no response and their merged adds are not sent.
-- The configuration registers return to their reset values.
+.. list-table::
+   :header-rows: 1
 
-After the internal reset ends, ``in_ready`` stays low for 4096 cycles, so that no result of a request sent before the reset can meet a list ID reused after it. The crossbar port is reset with the block and must not deliver a result later than 4096 cycles after the block's reset ends (the integration notes state the rule for the chip). Results that arrive in these 4096 cycles are dropped and their credits returned. The block grants its initial 8 result credits 16 cycles after the internal reset ends. The crossbar port must grant its initial request credits no earlier than 16 cycles after its own reset ends, and the two resets must be released within 16 cycles of each other.
+   * - Ports
+     - Behaviour
+   * - ``in_ready``
+     - low from edge ``F + 1`` through cycle 4095, and from cycle 4096 high when the block has room
+   * - ``rsp_valid``, ``xreq_valid``
+     - low from edge ``F + 1`` until the block has a response or a flit after the reset
+   * - ``xret_credit``
+     - low from edge ``F + 1``, the 8 initial credits high in cycles 16 to 23
+   * - ``in_valid``, ``in_flit``
+     - a request transferred at edge ``F + 1``, the last edge at which ``in_ready`` can be high, gets no response
+   * - ``xreq_credit``, ``xret_valid``
+     - ignored from edge ``F + 1`` to edge ``R + 1``, taken from cycle 0 on
+
+In reset every list ends. Requests accepted before the reset get no response and their merged adds are not sent. The configuration registers return to their reset values.
+
+The quarantine of 4096 cycles makes sure that no result of a request sent before the reset can meet a list ID reused after it. The crossbar port is reset with the block and must not deliver a result of a request sent before the reset later than cycle 4095 (the integration notes state the rule for the chip). Results that arrive in the quarantine are dropped and their credits returned. The crossbar port must grant its initial request credits no earlier than 16 cycles after its own reset ends, and the two resets must end within 16 cycles of each other.
 
 Scan shift
 ----------
