@@ -241,7 +241,7 @@ A result is accepted when its list ID has a request outstanding at the crossbar 
 Reset
 -----
 
-``rst_n`` is sampled by two flops in series. Let ``F`` be the first edge at which the first flop samples ``rst_n`` low and ``R`` the first edge at which it samples ``rst_n`` high again. The internal reset lasts from edge ``F + 1`` to edge ``R + 1``, and cycle 0 is the first cycle after edge ``R + 1``.
+``rst_n`` is sampled by two flops in series and then delayed by one more. Let ``F`` be the first edge at which the first flop samples ``rst_n`` low and ``R`` the first edge at which it samples ``rst_n`` high again. The port registers are reset from edge ``F + 2``, the internal reset lasts from edge ``F + 2`` to edge ``R + 2``, and cycle 0 is the first cycle after edge ``R + 2``.
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +249,15 @@ Reset
    * - Ports
      - Behaviour
    * - ``in_ready``
-     - low from edge ``F + 1`` through cycle 4095, and from cycle 4096 high when the block has room
+     - low from edge ``F + 2`` through cycle 4095, and from cycle 4096 high when the block has room
    * - ``rsp_valid``, ``xreq_valid``
-     - low from edge ``F + 1`` until the block has a response or a flit after the reset
+     - low from edge ``F + 2`` until the block has a response or a flit after the reset
    * - ``xret_credit``
-     - low from edge ``F + 1``, the 8 initial credits high in cycles 16 to 23
+     - low from edge ``F + 2``, the 8 initial credits high in cycles 16 to 23
    * - ``in_valid``, ``in_flit``
-     - a request transferred at edge ``F + 1``, the last edge at which ``in_ready`` can be high, gets no response
+     - a request transferred at edge ``F + 2``, the last edge at which ``in_ready`` can be high, gets no response
    * - ``xreq_credit``, ``xret_valid``
-     - ignored from edge ``F + 1`` to edge ``R + 1``, taken from cycle 0 on
+     - ignored from edge ``F + 2`` to edge ``R + 2``, taken from cycle 0 on
 
 In reset every list ends. Requests accepted before the reset get no response and their merged adds are not sent. The configuration registers return to their reset values.
 

@@ -285,7 +285,7 @@ The opcode map is given in the Snakefly-RCC interface note, section Opcodes. A r
 Reset
 -----
 
-The block has one clock and one reset domain. ``rst_n`` is asynchronous at the pin and sampled by the two flops of ``rcc_reset_sync``. The internal reset is high while the second flop holds 0, so it starts one edge after the first flop samples ``rst_n`` low and ends one edge after the first flop samples it high. Every state and valid register has a synchronous reset, since the ASAP7 scan flops have none, and data registers behind a valid flop have none. Every clock gate's enable includes the internal reset so that the reset reaches gated banks. ``rst_n`` must stay low for at least 4 rising edges of ``clk``.
+The block has one clock and one reset domain. ``rst_n`` is asynchronous at the pin and sampled by the two flops of ``rcc_reset_sync``. The second flop's output is the synchronized reset, which resets the port registers, and a third flop delays it by one cycle for the internal reset. The internal reset therefore starts two edges after the first flop samples ``rst_n`` low and ends two edges after the first flop samples it high. The first flop feeds only the second, because it can be metastable. Every state and valid register has a synchronous reset, since the ASAP7 scan flops have none, and data registers behind a valid flop have none. Every clock gate's enable includes the internal reset so that the reset reaches gated banks. ``rst_n`` must stay low for at least 4 rising edges of ``clk``.
 
 In reset no port accepts a transfer. Every entry goes to FREE, every ID to FREE, the pool to 384 free slots, the queues to empty, the counters and the crossbar credit count to 0, and the configuration registers to their reset values. Requests accepted before the reset get no response. The SRAM words are not cleared, because every word is qualified by the entry state, the ID state or the slot's owner before it is used.
 
@@ -664,7 +664,7 @@ First responses and the walk:
 
 Reset:
 
-- ``in_ready``, ``rsp_valid``, ``xreq_valid`` and ``xret_credit`` are reset from the synchronizer's first stage, one cycle ahead of the internal reset. A request accepted in the cycle before the internal reset starts gets no response.
+- ``in_ready``, ``rsp_valid``, ``xreq_valid`` and ``xret_credit`` are reset from the synchronizer's second stage, one cycle ahead of the internal reset. A request accepted in the cycle before the internal reset starts gets no response.
 - Cycle 0 is the first cycle out of reset. ``in_ready`` can first be high in cycle 4096, the 8 initial result credits are on ``xret_credit`` in cycles 16 to 23, and crossbar request credits are counted from cycle 0.
 
 Sizes:

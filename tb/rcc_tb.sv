@@ -202,12 +202,12 @@ module rcc_tb;
       initial_credits = 0;
       first_credit_edge = 0;
     end
-    if (pin_low && cycle >= fall_edge + 3)
+    if (pin_low && cycle >= fall_edge + 4)
       reset_acted = 1;
-    in_reset = reset_acted && cycle >= fall_edge + 3 && (pin_low || cycle <= rise_edge + 2);
-    in_quarantine = reset_acted && cycle >= fall_edge + 3 && (pin_low || cycle <= rise_edge + 4096);
-    crossbar_live = reset_acted && !pin_low && cycle > rise_edge + 1 && cycle >= fall_edge + 3;
-    if (!epoch_closed && cycle >= fall_edge + 3) begin
+    in_reset = reset_acted && cycle >= fall_edge + 4 && (pin_low || cycle <= rise_edge + 3);
+    in_quarantine = reset_acted && cycle >= fall_edge + 4 && (pin_low || cycle <= rise_edge + 4096);
+    crossbar_live = reset_acted && !pin_low && cycle > rise_edge + 2 && cycle >= fall_edge + 4;
+    if (!epoch_closed && cycle >= fall_edge + 4) begin
       model.finish_epoch(cycle, 0);
       epoch_closed = 1;
     end
@@ -254,7 +254,7 @@ module rcc_tb;
           $display("trace %0d rsp %h", cycle, rsp_flit);
         model.response(rsp_flit, cycle);
       end
-      if (rsp_pending && !pin_low && cycle > fall_edge + 4 && (!rsp_valid || rsp_flit !== rsp_last))
+      if (rsp_pending && !pin_low && cycle > fall_edge + 5 && (!rsp_valid || rsp_flit !== rsp_last))
         fail($sformatf("response changed before its transfer: rsp_valid %b rsp_flit %h, held %h", rsp_valid, rsp_flit, rsp_last));
       rsp_pending = rsp_valid && !rsp_ready && !in_reset;
       rsp_last = rsp_flit;

@@ -1,0 +1,183 @@
+# KIT VIEWS
+proc corner_libraries {corner} {
+  global setup_dir vt_flavors corner_libs
+  set suffix [dict get $corner_libs $corner]
+  set libs {}
+  foreach vt $vt_flavors {
+    lappend libs {*}[lsort [glob $setup_dir/lib/asap7sc7p5t_*_${vt}_${suffix}_*.lib]]
+  }
+  return $libs
+}
+
+proc read_kit_lefs {} {
+  global setup_dir macro_master
+  read_lef $setup_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $setup_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $setup_dir/lef/$macro_master.lef
+}
+
+proc read_kit_liberty {{corners {slow fast}}} {
+  global setup_dir macro_master
+  # The kit's Liberty has timing groups on output pins, which OpenSTA ignores,
+  # and its fast RVT view of the simple cells lacks a few arcs of the slow one.
+  suppress_message STA 1212
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+    # The macro has a typical view only, which serves every corner.
+    read_liberty -corner $corner $setup_dir/lib/$macro_master.lib
+  }
+}
+
+proc set_parasitic_model {} {
+  global setup_dir signal_layers clock_layers
+  source $setup_dir/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  # Clock trunks run on M5, whose resistance is far below the kit's average
+  # for clock wires.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+proc apply_dont_use {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# STAGES
+proc open_stage {name {corners {slow fast}}} {
+  global build
+  read_db $build/$name.odb
+  if {[llength $corners]} {
+    read_kit_liberty $corners
+    apply_dont_use
+    set_parasitic_model
+  }
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# CONSTRAINTS
+# An SDC command whose object list matches nothing only warns in OpenSTA, so
+# the log of the read is searched and such a warning stops the flow.
+proc read_mode {mode} {
+  global design
+  set sdc constraints/${design}_${mode}.sdc
+  tee -quiet -variable messages [list source $sdc]
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|no matches|matches nothing|no valid objects} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched]} {
+    error "$sdc names objects that do not exist:\n[join $unmatched \n]"
+  }
+  puts "read $sdc"
+
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+  # leaves every gated register untimed in shift mode. The flow's own session
+  # holds the scan flops' SE pins at 1 instead and leaves the gates' SE free.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  }
+}
+
+proc require_constrained {mode} {
+  tee -quiet -variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+  set problems [string trim $messages]
+  if {$problems ne ""} {
+    error "mode $mode is not fully constrained:\n$problems"
+  }
+  puts "mode $mode: every endpoint constrained"
+}
+
+# CHECKS
+proc macro_instances {} {
+  global macro_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [macro_instances]
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "[llength $macros] macros legal"
+}
+
+# Before legalization cells sit off their rails, so the grid alone is checked.
+proc require_connected_supplies {{legal 1}} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] supply pins unconnected, first: [lrange $faults 0 9]"
+  }
+  set options [expr {$legal ? {} : {-floorplanning}}]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      error "supply $net: $message"
+    }
+  }
+  puts "every supply pin connected"
+}
