@@ -16,7 +16,7 @@ YOSYS    = /usr/bin/time -f '%e' -o $(BUILD)/logs/$(1).seconds \
 	yosys -q -l $(BUILD)/logs/$(1).log -c $(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan global_place place ci-place place-ci ci check-floorplan clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan global_place place ci-place place-ci ci check-floorplan report-endpoints clean-flow FORCE
 
 all: place
 
@@ -146,6 +146,10 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(STAMPS)/report.hash
 
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_func_summary.txt $(BUILD)/reports/3_place_shift_summary.txt $(BUILD)/reports/3_place.png
 	@cat $(BUILD)/reports/3_place_func_summary.txt $(BUILD)/reports/3_place_shift_summary.txt
+
+# ENDPOINT REPORTS
+report-endpoints: $(BUILD)/3_place.odb
+	$(call OPENROAD,report_endpoints,scripts/report_endpoints.tcl)
 
 # CI
 $(BUILD)/reports/3_1_global_place_%_summary.txt: $(BUILD)/3_1_global_place.odb $(STAMPS)/report.hash

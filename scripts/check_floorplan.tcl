@@ -265,6 +265,41 @@ if {$chained != $scan_flops} {
   fault "$chained of $scan_flops scan flops are on a chain"
 }
 
+# SPARE CELLS
+# Spares make up 2 to 3% of the standard-cell area, and every spare flop is
+# clocked by the clk port's own net: a flop on a gated leaf would see no edge in
+# the cycle after an isolated result, and could not hold the B stepping's flag.
+set clock_net [[$block findBTerm clk] getNet]
+set spare_area 0.0
+set cell_area 0.0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  if {[$master isSequential]} {
+    incr spare_flops
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $clock_net} {
+      fault "spare flop [$inst getName] is clocked by [[$clock_pin getNet] getName], not the ungated clock"
+    }
+  }
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+if {$spare_share < 2.0 || $spare_share > 3.0} {
+  fault [format "spare cells are %.2f%% of the standard-cell area, planned 2 to 3%%" $spare_share]
+}
+if {$spare_flops < 16} {
+  fault "$spare_flops spare flops, too few for the B stepping"
+}
+
 # ROUTING LAYERS
 # Signal routing stays within M1 to M7, and the M9 straps carry the supply pins.
 set levels {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
@@ -292,8 +327,8 @@ foreach net [$block getNets] {
   }
 }
 
-puts [format "utilization %.1f%%, %d macros, %d ports, chains %s" $utilization [llength $macros] \
-  [llength [$block getBTerms]] $lengths]
+puts [format "utilization %.1f%%, %d macros, %d ports, chains %s, spares %.2f%% with %d flops" $utilization \
+  [llength $macros] [llength [$block getBTerms]] $lengths $spare_share $spare_flops]
 if {[llength $faults]} {
   puts "check_floorplan: [llength $faults] violations in $database"
   exit 1
