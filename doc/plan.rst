@@ -360,7 +360,7 @@ At one single request per cycle, each request holds an egress entry, in the coun
      - 57,524
      - 63,858
 
-Depth 8 is the least depth that sustained one request per cycle. Both synthesized depths are above the planned 50,000 cells and 8 is the nearest, so ``QUEUE_DEPTH`` is 8. With it the design is about 6% over its planned cell count. Nothing was padded or cut to reach the plan. Logic cells exclude buffers. The later timing fixes of the RTL raised the logic cells to 54,285.
+Depth 8 is the least depth that sustained one request per cycle. Both synthesized depths are above the planned 50,000 cells and 8 is the nearest, so ``QUEUE_DEPTH`` is 8. With it the design is about 6% over its planned cell count. Nothing was padded or cut to reach the plan. Logic cells exclude buffers. The later timing fixes of the RTL and the reset synchronizer raised the logic cells to 54,416 (about 9% over the plan).
 
 Crossbar round trip
 ~~~~~~~~~~~~~~~~~~~
