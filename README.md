@@ -20,7 +20,7 @@ Figures are from the runs named in the last column. Timing before the clock tree
 | Outline 1:2, west and east long, 52% starting utilization with spares | die 118.0 x 236.0 um, 52.6% at the floorplan | floorplan, c1a8232 |
 | Spare cells 2 to 3% of standard-cell area | 2.46%, 165 clusters with a spare scan flop each, all on the ungated clock | global placement, c1a8232 |
 | SLVT at most 25% of cells | 3.6% after placement | placement, c1a8232 |
-| Full scan, 16 chains | 10,521 flops in 16 chains of 657 and 658, balanced and checked | `make check-floorplan`, c1a8232; shift simulated through every chain by `make check-scan` at 598d5c4 |
+| Full scan, 16 chains | 10,521 flops in 16 chains of 657 and 658, balanced and checked | `make check-floorplan` and `make check-scan` (shift through every chain), c1a8232 |
 | Signal routing on M1 to M7 | not routed yet (flow setting M2 to M7) | open |
 | Static IR drop within 3% per rail | not measured yet | open |
 | Idle standard-cell power at most 15% of full load | not measured yet | open |
