@@ -31,7 +31,7 @@ Figures are from the runs named in the last column. Timing before the clock tree
 Closed:
 
 - The Snakefly-RCC specification, interface note, integration notes and design review table (in doc/), with two Murphi protocol models (`make model`).
-- The whole RTL, a self-checking testbench with a reference model (ten runs, about 6 s together), coverage above 90% of lines and branches, and 27 of 30 mutants caught (18 of 20 in control logic).
+- The whole RTL, a self-checking testbench with a reference model (ten runs, about 6 s together), coverage above 90% of lines and branches, and 29 of 30 mutants caught (19 of 20 in control logic) in the draw of commit effbe88.
 - Constraints for the `func` and `shift` modes, and the flow through placement: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, and placement.
 - Own checks: the four-state reset simulation on RTL and netlist (`make check-reset`, `make check-reset-gates`), the scan shift simulation through every chain (`make check-scan`), and the floorplan and scan target check (`make check-floorplan`).
 
