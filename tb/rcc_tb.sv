@@ -926,6 +926,11 @@ module rcc_tb;
     bit [11:0] destination;
     bit [47:0] address;
     longint taken;
+    word_t freed_word;
+    word_t counter_word;
+    word_t pair_word;
+    int claimed;
+    int last;
     await_open();
 
     note("R3: response channel low, one hot counter until the slot pool and the IDs run out");
@@ -982,6 +987,55 @@ module rcc_tb;
     crossbar.latency_min = 40;
     crossbar.latency_max = 80;
     check_last_slot(word_of(destination, address));
+
+    // A two-member list is walked into the empty pool with nothing else in the wait list, so its
+    // two slots must reach the prefetch queue while the unit is otherwise idle. A configuration
+    // read then wakes the unit for one edge, two cycles ahead of an allocation and a join that
+    // take exactly those slots.
+    note("R3: two slots freed into an empty pool while the wait list idles, taken behind a configuration read");
+    crossbar.hold = 1;
+    ready_mode = 1;
+    destination = 12'h5A3;
+    address = key_address(destination, 71, 9);
+    freed_word = word_of(destination, address);
+    repeat (2)
+      push_request(4'h2, destination, address, add_operand());
+    destination = 12'h2E5;
+    address = key_address(destination, 58, 10);
+    counter_word = word_of(destination, address);
+    repeat (390)
+      push_request(4'h3, destination, address, add_operand());
+    wait_ingress();
+    cycles(150);
+    crossbar.release_word(freed_word);
+    cycles(100);
+
+    push_read(2);
+    push_gap(1);
+    destination = 12'h1B7;
+    address = key_address(destination, 12, 11);
+    pair_word = word_of(destination, address);
+    repeat (2)
+      push_request(4'h2, destination, address, add_operand());
+    wait_ingress();
+    last = model.requests.size() - 1;
+    if (model.requests[last - 1].cycle != model.requests[last - 2].cycle + 2 || model.requests[last].cycle != model.requests[last - 1].cycle + 1)
+      fail($sformatf("R3: configuration read, allocation and join taken at edges %0d, %0d and %0d, expected two apart and then adjacent",
+                     model.requests[last - 2].cycle, model.requests[last - 1].cycle, model.requests[last].cycle));
+    crossbar.hold = 0;
+    ready_mode = 0;
+    drain(4000);
+
+    // Evidence that the pool was empty and the pair took the freed slots
+    claimed = 2;
+    foreach (model.lists[i]) begin
+      if (model.lists[i].word == counter_word && model.lists[i].opcode == 4'h2)
+        claimed += model.lists[i].members.size();
+      if (model.lists[i].word == pair_word && model.lists[i].members.size() != 2)
+        fail($sformatf("R3: the allocation and the join behind it formed a list of %0d members", model.lists[i].members.size()));
+    end
+    if (claimed != 384)
+      fail($sformatf("R3: the lists held %0d pool slots when the two-member list was walked, expected all 384", claimed));
 
     note("IDs exhausted by single requests with the response channel low");
     ready_mode = 1;
