@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants, the flow through
+# Landing checks: lock, design, bench, coverage and mutants, the bench with
+# the clock gate check, the flow through
 # global placement, the early sign-off run and the floorplan and scan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,6 +42,7 @@ early_checks() {
 }
 
 step "sign-off: lock, design, bench, coverage, mutants" function_checks
+step "bench with the clock gate check" make sim THREADS="$CORES"
 step "flow through global placement" make ci-place
 step "early sign-off on the placed database" early_checks
 step "floorplan and scan targets" make check-floorplan

@@ -21,12 +21,15 @@ $(BENCH_DIR)/obj/Vrcc_tb: $(BENCH_FILES) $(BENCH_RTL)
 	  --top-module rcc_tb -Mdir $(BENCH_DIR)/obj -o Vrcc_tb \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
+# A run passes only when its last BENCH line is BENCH PASS and no line reports a failure.
 sim: bench-build
-	@for run in $(TEST); do \
+	@failed=0; for run in $(TEST); do \
 	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ',=' '._').log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/Vrcc_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  printf '%-18s %6.1f s  %s\n' "$$run" "$$(echo "$$end - $$start" | bc)" "$$(grep -E '^BENCH ' $$log | tail -1)"; \
-	done
+	  if grep -E '^BENCH ' $$log | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -Eq 'BENCH FAIL|^ERROR|%Error' $$log; then :; else failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0 || { echo "sim: $$failed runs failed"; exit 1; }
