@@ -149,7 +149,7 @@ place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_func_summary.txt $(BUILD)/r
 
 # CLOCK TREE
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_gates.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FILES),)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call OPENROAD,4_cts,flow/cts.tcl)
@@ -168,8 +168,17 @@ global_route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func_summary.txt $(B
 	@cat $(BUILD)/reports/5_1_grt_func_summary.txt $(BUILD)/reports/5_1_grt_shift_summary.txt
 
 # DETAILED ROUTING
+# The router runs on more threads than the other stages, at a fixed count so
+# that its result repeats. Its 64 iterations are the tool's own default; a
+# first pass can stop earlier with its violations left in.
+ROUTE_THREADS    ?= 14
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
+
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl $(FLOW_COMMON),)
+	$(call stamp,$< flow/detail_route.tcl $(FLOW_COMMON),threads=$(ROUTE_THREADS) iterations=$(ROUTE_ITERATIONS))
+
+$(BUILD)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call OPENROAD,5_2_route,flow/detail_route.tcl)

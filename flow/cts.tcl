@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+source flow/clock_balance.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC

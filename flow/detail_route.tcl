@@ -16,7 +16,8 @@ global_connect
 # repair loop after routing; check_antennas still runs and is reported.
 set_thread_count $threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)
 check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 
 # A net left open here would only show at sign-off, so the stage stops on it.

@@ -31,6 +31,11 @@ foreach name $eco_nets {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+# The M5 and M6 straps stand 10.8 um apart, as in the kit's own grid. Each M5
+# strap drops a via stack from M2 at every rail of its net, and each stack
+# blocks M3 and M4 tracks where the cells' pins are reached; at 5.4 um those
+# stacks doubled, and the router's first pass left most of its violations on
+# M2 and M3 (runs, record 06). The mesh on M7 to M9 above carries the current.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 

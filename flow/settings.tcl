@@ -48,7 +48,7 @@ set macro_columns {
 
 # POWER GRID
 set rail_pitch       0.54
-set strap_pitch      5.4
+set strap_pitch      10.8
 set mesh_pitch_m7    10.8
 set mesh_pitch_m8    21.6
 set mesh_pitch_m9    25.0

@@ -1,0 +1,218 @@
+# CLOCK BALANCE
+# Most registers meet the clock through two gates, a unit gate and a bank
+# gate, while the ingress L0 and return gates and the ungated registers hang
+# on the root tree through one gate or none. The tree builder balances those
+# branches coarsely: on the first tree of the unit-gated RTL the ingress L0
+# registers, which capture the in_ ports, arrived 56.4 ps before the mean
+# (runs, record 08), and port budgets count from the mean.
+#
+# Each load of the root tree (a clock gate's or a register's clock pin) is
+# judged by the mean slow-corner latency of the registers behind it, against
+# the mean of all registers as the constraints compute it. Delaying a large
+# branch moves the mean, so the number of buffers for each load is solved
+# first against the mean that results, with an estimated delay a buffer, and
+# the early loads of one leaf net share a chain. Later rounds add a buffer
+# where a load is still early. Only delay is added: a late load is left as
+# it is.
+
+set balance_window_ps 12.0
+if {![info exists balance_rounds]} { set balance_rounds 3 }
+set balance_step_ps   14.0
+set balance_buffer    BUFx4_ASAP7_75t_L
+set balance_corner    slow
+
+set block [ord::get_db_block]
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+
+proc balance_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a load of the root tree, through clock gates and
+# tree cells.
+proc balance_sinks_below {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return {}
+  }
+  if {[$master isSequential] && ![balance_is_gate $inst]} {
+    return [list $iterm]
+  }
+  set output [expr {[balance_is_gate $inst] ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach load [[$output getNet] getITerms] {
+    if {$load ne $output && [$load getIoType] eq "INPUT"} {
+      lappend sinks {*}[balance_sinks_below $load]
+    }
+  }
+  return $sinks
+}
+
+# The loads of the root tree: clock pins of gates, registers and macros that
+# the clk port reaches through buffers and inverters alone.
+proc balance_root_loads {} {
+  global block
+  set nets [list [[$block findBTerm clk] getNet]]
+  set loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend loads $iterm
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+proc balance_iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# {iterm name -> latency in ps} at the balance corner, and their mean.
+proc balance_latencies {} {
+  global balance_corner
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means $balance_corner]} {
+    error "clock balance: no propagated latency of clk at the $balance_corner corner"
+  }
+  set mean [expr {[sta::time_sta_ui [dict get $means $balance_corner]]}]
+  set latency {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set latency [balance_iterm_name $iterm] [sta::time_sta_ui [dict get $corners $balance_corner]]
+  }
+  return [list $mean $latency]
+}
+
+proc balance_groups {} {
+  global balance_window_ps
+  lassign [balance_latencies] mean latency
+  set groups {}
+  set early 0.0
+  set late 0.0
+  foreach load [balance_root_loads] {
+    set times {}
+    foreach sink [balance_sinks_below $load] {
+      set name [balance_iterm_name $sink]
+      if {[dict exists $latency $name]} {
+        lappend times [dict get $latency $name]
+      }
+    }
+    if {[llength $times]} {
+      set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend groups [list $load [llength $times] $average]
+      set early [expr {max($early, $mean - $average)}]
+      set late [expr {max($late, $average - $mean)}]
+    }
+  }
+  return [list $mean $groups $early $late]
+}
+
+# A chain of count buffers in front of the loads, which share one net.
+proc balance_chain {loads count} {
+  global block balance_master balance_count
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  for {set link 0} {$link < $count} {incr link} {
+    set driver_net [[lindex $loads 0] getNet]
+    incr balance_count
+    set buffer [odb::dbInst_create $block $balance_master "clock_balance_$balance_count"]
+    set net [odb::dbNet_create $block "clock_balance_net_$balance_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc balance_report {label} {
+  lassign [balance_groups] mean groups early late
+  puts [format "clock balance %s: mean %.1f ps, loads from %.1f ps before to %.1f ps after it" \
+    $label $mean $early $late]
+  return [list $mean $groups]
+}
+
+set_propagated_clock [all_clocks]
+set balance_count 0
+estimate_parasitics -placement
+lassign [balance_report "before"] mean groups
+
+# BUFFERS A LOAD
+set registers [tcl::mathop::+ {*}[lmap group $groups {lindex $group 1}]]
+set target $mean
+for {set step 0} {$step < 50} {incr step} {
+  set added 0.0
+  set counts {}
+  foreach group $groups {
+    lassign $group load size average
+    set count 0
+    if {$target - $average > $balance_window_ps} {
+      set count [expr {max(1, round(($target - $average) / $balance_step_ps))}]
+    }
+    lappend counts $count
+    set added [expr {$added + $size * $count * $balance_step_ps}]
+  }
+  set target [expr {$mean + $added / $registers}]
+}
+set chains {}
+foreach group $groups count $counts {
+  if {$count > 0} {
+    dict lappend chains [list [[[lindex $group 0] getNet] getName] $count] [lindex $group 0]
+  }
+}
+dict for {key loads} $chains {
+  balance_chain $loads [lindex $key 1]
+}
+puts [format "clock balance: %d buffers on %d loads, solved mean %.1f ps" $balance_count \
+  [llength [lsearch -all -not $counts 0]] $target]
+
+# CORRECTION ROUNDS
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  lassign [balance_report "round $round"] mean groups
+  set chains {}
+  foreach group $groups {
+    lassign $group load size average
+    if {$mean - $average > $balance_window_ps} {
+      dict lappend chains [[$load getNet] getName] $load
+    }
+  }
+  if {![dict size $chains]} {
+    break
+  }
+  dict for {net_name loads} $chains {
+    balance_chain $loads 1
+  }
+}
+puts "clock balance: $balance_count buffers"
+detailed_placement
+estimate_parasitics -placement
+balance_report "after"
