@@ -220,7 +220,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff: final views
 	@mkdir -p build
-	signoff run signoff/rcc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_run.log; \
+	signoff run signoff/rcc.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_run.log; \
 	  tail -n 1 build/signoff_run.log | grep -q '^SIGNOFF PASS'; command=$$?; \
 	  $(MAKE) --no-print-directory check-reset own-checks; checks=$$?; \
 	  tail -n 1 build/signoff_run.log; test $$command = 0 -a $$checks = 0

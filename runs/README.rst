@@ -105,6 +105,33 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 
      - 
      - idle power 18.9%, skew 116.8 ps
+   * - routed pass of the unit-gated RTL (record 09)
+     - 96d370e RTL, c26ecf5 flow
+     - placement
+     - 9.3
+     - 0.0
+     - -13.5
+     - 
+     - 
+     - 62,025 cells, 53.3%
+   * - routed pass of the unit-gated RTL (record 09)
+     - 96d370e RTL, c26ecf5 flow
+     - clock tree with balance buffers
+     - 5.9
+     - 0.0
+     - -4.9
+     - 
+     - 
+     - 73,807 cells, 59.4%, skew 75.1 ps
+   * - routed pass of the unit-gated RTL (record 09)
+     - 96d370e RTL, c26ecf5 flow
+     - global routing
+     - -5.8
+     - -12.3
+     - -2.6
+     - 0
+     - 
+     - 74,414 cells, 59.8%
 
 Records
 -------
@@ -117,12 +144,14 @@ Records
 - 06: the first pass from synthesis to detailed routing on the frozen RTL.
 - 07: idle power at the clock tree and the clustering trial.
 - 08: unit clock gates, the change after RTL freeze for the idle power miss.
+- 09: clock balance buffers, the halved M5 and M6 straps, and the first routed pass of the unit-gated RTL.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, and figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06.
 
 Known weaknesses
 ----------------
 
+- Mutants in the unit clock gates' enables (draw of commit 96d370e): 92 (the slot pool's busy flag inverted) is now caught by the resources run, which releases a list's slots into a full pool while the wait list idles. 12 (a term of the lookup gate's enable stuck at 1) and 103 (the scanner's busy term inverted) still survive. Each only opens a gate more often or loses a term that another flag always covers, and no run of the bench or of the clock gate check of ``make sim`` tells them apart; the sign-off proof left them undecided. With seeds 2 and 3 the draws are 29 of 30 and 17 of 20, and 26 of 30 and 16 of 20 (at the bar of 26); the seed 3 survivors in the split unit's busy and waiting flags (7, 93, 94) are of the same kind.
 - Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
