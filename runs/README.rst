@@ -132,6 +132,15 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 0
      - 
      - 74,414 cells, 59.8%
+   * - routed pass of the unit-gated RTL (record 09)
+     - 96d370e RTL, c26ecf5 flow
+     - detailed routing, stopped in the third iteration
+     - 
+     - 
+     - 
+     - 
+     - 20,872 after the first iteration, 2,129 after the second
+     - 
 
 Records
 -------

@@ -25,7 +25,7 @@ Figures are from the runs named in the last column (records in runs/). Timing be
 | Full scan, 16 chains | 10,521 flops in 16 chains of 657 and 658, shifted through every chain on the clock tree netlist of the frozen RTL | `make check-scan-final`, ea34547 |
 | Standard-cell idle power at most 15% of full load | 11.7% (2.572 of 22.043 mW, typical corner) | `make check-idle-power`, clock tree database, record 09 |
 | Port registers near the mean clock arrival (30 ps) | within 28.0 ps at SS and 15.8 ps at FF; skew over all sinks 75.1 ps at SS (own bound 60 ps, a miss) | `make check-clock`, clock tree database, record 09 |
-| Signal routing on M1 to M7 | global routing on M2 to M7 without overflow (33.4% of capacity); detailed routing bounded to two iterations, 20,872 violations after the first | record 09 |
+| Signal routing on M1 to M7 | global routing on M2 to M7 without overflow (33.4% of capacity); detailed routing converges but slowly: 20,872 violations after its first iteration (59 min at 14 threads), 2,129 after the second (95 min); not finished within the session | record 09 |
 | Static IR drop within 3% per rail | not measured yet | open |
 | DRC, LVS, antennas, sign-off timing with extracted parasitics | not measured yet | open |
 
@@ -47,7 +47,7 @@ Closed:
 
 Open:
 
-- Detailed routing takes about an hour an iteration at 14 threads and leaves about 21,000 violations after its first, two thirds of them on M2 and M3 (records 06 and 09). There is no clean routed database yet, so DRC, LVS, antennas, IR and sign-off timing stand in signoff/pending, and the timing ECO stage (`flow/timing_eco.tcl`) has not run.
+- Detailed routing converges (20,872 violations after its first iteration, 2,129 after its second) but takes 59 and 95 minutes for those iterations at 14 threads, so a pass to GDS does not fit in a session unless it starts at the beginning (record 09). Most violations left are M2 end-of-line conflicts at the cells' pins. There is no clean routed database yet, so DRC, LVS, antennas, IR and sign-off timing stand in signoff/pending, and the timing ECO stage (`flow/timing_eco.tcl`) has not run.
 - Clock skew over all sinks is 75.1 ps at SS against the project's own bound of 60 ps; the balance buffers raised the mean insertion delay by about 85 ps.
 - Spare cells are 1.99% of standard-cell area after global routing, just under the 2% floor, because hold repair and the balance buffers grew the other cells.
 - The B stepping.
