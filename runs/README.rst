@@ -155,7 +155,7 @@ Records
 - 08: unit clock gates, the change after RTL freeze for the idle power miss.
 - 09: clock balance buffers, the halved M5 and M6 straps, and the first routed pass of the unit-gated RTL.
 
-The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, and figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06.
+The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, and the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09.
 
 Known weaknesses
 ----------------
