@@ -63,6 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run`, and the project's own checks; takes hours |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
+| `make detail_route ROUTE_ITERATIONS=N` | detailed routing on `ROUTE_THREADS` threads (14), stopped after iterations 0 to N instead of the tool's 64; iterations 0 and 1 took 59 and 95 minutes (record 09) |
 | `make views` | Liberty and SPEF for each corner, the abstract LEF, netlist, GDS and constraints in `build/rcc/views/` |
 | `make sim` | the testbench on the RTL with Verilator (`TEST=name` for one run), with a check bound into every clock gate that an enabled gate receives its clock edge |
 | `make model` | the Murphi models, outside CI |
