@@ -1,7 +1,7 @@
 Clock balance and the first routed pass of the unit-gated RTL
 =============================================================
 
-The stages from synthesis to global routing ran from a clean build folder with 8 threads (``make place``, ``make cts``, ``make global_route``), and detailed routing with 14 (``make detail_route ROUTE_ITERATIONS=2``), on the RTL of commit 96d370e (unit clock gates) and the flow of commit c26ecf5. Detailed routing was bounded (``-droute_end_iter 2``, which runs iterations 0 to 2) so that a routed database, however dirty, could reach the GDS and a whole sign-off run within the session. It did not: the third iteration was still running when the session had to land, so there is again no routed database, GDS or whole sign-off run from this pass.
+The stages from synthesis to global routing ran from a clean build folder with 8 threads (``make place``, ``make cts``, ``make global_route``), and detailed routing with 14 (``make detail_route ROUTE_ITERATIONS=2``), on the RTL of commit 96d370e (unit clock gates) and the flow of commit c26ecf5. Detailed routing was bounded (``-droute_end_iter 2``, which runs iterations 0 to 2) so that a routed database, however dirty, could reach the GDS and a whole sign-off run within the session. It did not: the third iteration was at 30% (1,832 violations) after half an hour when the session had to land, so there is again no routed database, GDS or whole sign-off run from this pass.
 
 Clock tree
 ----------
