@@ -59,7 +59,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on a clean checkout: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation |
+| `make ci` | the test command, run by `.ci/run` on a clean checkout: `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate check, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation |
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run`, and the project's own checks; takes hours |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
@@ -70,4 +70,4 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make own-checks` | utilization, SLVT, spares, clock, L1 slack, scan shift and four-state reset on the final netlist, and idle power, on `OWN_DB` (default `build/rcc/6_final.odb`) |
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 
-`build/` holds every generated file and is not committed. On this machine `make ci` took 28 to 32 minutes from a clean checkout (mutation check 7 minutes, flow through global placement 20 to 23), the last time at commit 96d370e: 5 passed, 0 failed.
+`build/` holds every generated file and is not committed. On this machine `make ci` took 28 to 32 minutes from a clean checkout (mutation check 7 minutes, flow through global placement 20 to 23), the last time at commit 96d370e: 5 passed, 0 failed. The `make sim` step was added after that run.
