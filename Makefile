@@ -169,16 +169,19 @@ global_route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func_summary.txt $(B
 
 # DETAILED ROUTING
 # The router runs on more threads than the other stages, at a fixed count so
-# that its result repeats. Its 64 iterations are the tool's own default; a
-# first pass can stop earlier with its violations left in.
+# that its result repeats. It stops after its second iteration (0 and 1):
+# those two take about 2.6 hours here at 14 threads, and the third, which
+# also reroutes every net, would add another 1.5 hours for a 15% cut in
+# violations. The violations left in stand as DRC misses at sign-off.
+# ROUTE_ITERATIONS=64 is the tool's own default, run to convergence.
 ROUTE_THREADS    ?= 14
-ROUTE_ITERATIONS ?= 64
+ROUTE_ITERATIONS ?= 1
 export ROUTE_ITERATIONS
 
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(FLOW_COMMON),threads=$(ROUTE_THREADS) iterations=$(ROUTE_ITERATIONS))
 
-$(BUILD)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call OPENROAD,5_2_route,flow/detail_route.tcl)
