@@ -1,10 +1,10 @@
 # BENCH
 # make sim runs every test; make sim TEST=windows runs one; BENCH_RTL selects the design files.
-# The clock gate check reaches inside dut, so it is built here and stays out of the bench in design.json.
+# The clock gate and idle checks reach inside dut, so they are built here and stay out of the bench in design.json.
 BENCH_DIR    ?= build/tb
 BENCH_LIST   := $(RTL_FILES)
 BENCH_RTL    ?= $(BENCH_LIST) $(filter-out $(BENCH_LIST),$(wildcard macros/*.sv))
-BENCH_FILES  := model/rcc_model.sv tb/rcc_bench_pkg.sv tb/rcc_tb.sv tb/rcc_gate_check.sv
+BENCH_FILES  := model/rcc_model.sv tb/rcc_bench_pkg.sv tb/rcc_tb.sv tb/rcc_idle_check.sv tb/rcc_gate_check.sv
 BENCH_TESTS  := workload windows throughput config resources results reset random,seed=1 random,seed=2 sweep
 BENCH_PERIOD ?= 1.111
 TEST         ?= $(BENCH_TESTS)
