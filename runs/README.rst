@@ -160,7 +160,8 @@ The picture figures/place_c1a8232.png and the excerpts in reports/ named after c
 Known weaknesses
 ----------------
 
-- Mutants in the unit clock gates' enables (draw of commit 96d370e): 92 (the slot pool's busy flag inverted) is now caught by the resources run, which releases a list's slots into a full pool while the wait list idles. 12 (a term of the lookup gate's enable stuck at 1) and 103 (the scanner's busy term inverted) still survive. Each only opens a gate more often or loses a term that another flag always covers, and no run of the bench or of the clock gate check of ``make sim`` tells them apart; the sign-off proof left them undecided. With seeds 2 and 3 the draws are 29 of 30 and 17 of 20, and 26 of 30 and 16 of 20 (at the bar of 26); the seed 3 survivors in the split unit's busy and waiting flags (7, 93, 94) are of the same kind.
+- Mutants in the unit clock gates' enables (draw of commit 96d370e): 92 (the slot pool's busy flag inverted) is caught by the resources run, which releases a list's slots into a full pool while the wait list idles. 12 (a term of the lookup gate's enable stuck at 1) and 103 (the scanner's busy term inverted) survive the sign-off bench, as do the seed 3 survivors in the split unit's busy and waiting flags (7, 93, 94). Each only opens a gate more often or loses a term that another flag always covers, so no port tells them apart and the sign-off proof left them undecided. With seeds 2 and 3 the draws are 29 of 30 and 17 of 20, and 26 of 30 and 16 of 20 (at the bar of 26).
+- Their only effect is clock activity, so ``make sim`` now has an idle check. Once nothing is owed at the ports and the last packet, result, response and reset lie 72, 4, 6 and 12 edges back, no clock gate may pass an edge until new work arrives, and the split and response gates must stay closed between the results they serve. The mutants were applied by hand to a copy of the RTL in the build folder, because a sign-off mutants run would take the cores of the routing run. The draws' exact terms were not looked up, so every candidate was tried: the lookup term stuck at 1, each of the 7 terms of the scanner's busy flag and the 12 of the split unit's inverted, and the input of each split waiting flag inverted. 13 of these 22 pass all ten runs of the previous ``make sim`` and fail all ten of the new one, and the other 9 close a gate while its unit works, which the clock gate check already caught. The lookup, scanner and split busy mutants fail in the idle spell after the reset (``clock gate rcc_tb.dut.u_lookup_gate passed an edge 0 edges into an idle spell since the reset``) and again in the workload run's 2,000 idle cycles. The inverted waiting flags stay low until the first result, and in every run the split gate check catches them 5 edges after the last list being split is answered (``u_split_gate open with no list to split for 5 edges and no result for 23 edges``). The scanner's busy flag inverted as a whole in its gate's enable closes the gate while the scanner works, which the clock gate check already caught, so draw 103 is one of the flag's terms. The sign-off count is unchanged, because its bench may not reach inside the design. Apart from the workload run, the idle spells after traffic are short (18 to 208 edges a run), because every drain ends 24 cycles after its last response.
 - Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
