@@ -16,7 +16,7 @@ YOSYS    = /usr/bin/time -f '%e' -o $(BUILD)/logs/$(1).seconds \
 	yosys -q -l $(BUILD)/logs/$(1).log -c $(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route final views signoff ci-place place-ci ci check-floorplan report-endpoints clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route eco final views signoff ci-place place-ci ci check-floorplan report-endpoints clean-flow FORCE
 
 all: final
 
@@ -187,6 +187,18 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call OPENROAD,5_2_route,flow/detail_route.tcl)
 
 detail_route: $(BUILD)/5_2_route.odb
+
+# TIMING ECO
+# Repair on the routed database with extracted parasitics. Its router starts
+# from the existing wires, so it also works on the violations that detailed
+# routing left, in the cheaper incremental and violation-only modes.
+$(STAMPS)/timing_eco.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/timing_eco.hash
+	$(call OPENROAD,5_3_eco,flow/timing_eco.tcl)
+
+eco: $(BUILD)/5_3_eco.odb
 
 # FILL, NETLIST AND GDS
 $(STAMPS)/finish.hash: $(BUILD)/5_2_route.odb FORCE
