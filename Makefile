@@ -222,7 +222,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb $(STAMPS)/report.hash
 	klayout -b -r scripts/layout_image.py -rd def=$(abspath $(BUILD)/6_final.def) \
-	  -rd lefs="$(abspath $(wildcard $(BUILD)/setup/lef/*.lef))" -rd image=$@
+	  -rd lefs="$(abspath $(wildcard $(BUILD)/setup/lef/*.lef))" -rd routed=1 -rd image=$@
 
 final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final_func_summary.txt $(BUILD)/reports/6_final_shift_summary.txt $(BUILD)/reports/6_final.png
 	@cat $(BUILD)/reports/6_final_func_summary.txt $(BUILD)/reports/6_final_shift_summary.txt
