@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 5 -skip_last_gasp \
   -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
@@ -46,6 +47,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "timing ECO: [llength $changed] cells added or resized"
+set masters {}
+foreach inst $changed {
+  dict incr masters [[$inst getMaster] getName]
+}
+puts "timing ECO: by master $masters"
 
 # Fill goes back ahead of the router, as in the routing stage.
 if {[llength $changed]} {

@@ -23,8 +23,12 @@ proc load_parasitics {} {
     if {![file exists $rules]} {
       error "the database is routed, but $rules is missing"
     }
+    # The extraction reaches the timer only through a SPEF that is read back.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
+    set spef [file rootname $::env(CHECK_DB)].[pid].spef
+    write_spef $spef
+    read_spef $spef
     return extracted
   }
   if {[grt::have_routes]} {

@@ -8,6 +8,7 @@ parser.add_argument('--build', default='build/rcc')
 parser.add_argument('--stage', default='5_1_grt')
 parser.add_argument('--title', required=True)
 parser.add_argument('--paths', type=int, default=6)
+parser.add_argument('--signoff', help="a sign-off run's report.json, for its layout and timing checks")
 parser.add_argument('output')
 args = parser.parse_args()
 
@@ -59,4 +60,21 @@ counts = re.findall(r'\[INFO DRT-0199\]\s+Number of violations = \d+\.', detail_
 for index, marker in enumerate(counts):
     section(f'Detailed routing, iteration {index} ({logs}/5_2_route.log):', after(detail_log, marker, 9))
 
-open(args.output, 'w').write('\n'.join(lines))
+# SIGN-OFF
+if args.signoff:
+    import json
+    report = json.load(open(args.signoff))
+    rows = [f"verdict {report['verdict']}"]
+    for name in ('routing', 'antenna', 'drc', 'lvs', 'parasitics', 'slack', 'clocks', 'electrical', 'power', 'ir'):
+        check = report['checks'].get(name)
+        if check is None:
+            sys.exit(f'report_excerpts: check {name} is missing from {args.signoff}')
+        failed = [item for item in check['items'] if item['status'] != 'pass']
+        rows.append(f"{name}: {check['status']}, {len(check['items']) - len(failed)} of {len(check['items'])} items passed")
+        rows.extend(f"    {item['name']}: {item['text'][:150]}" for item in failed)
+    section(f'Sign-off layout and timing checks ({args.signoff}):', '\n'.join(rows))
+
+# Paths into the build folder are written as the project names them.
+import os
+text = '\n'.join(lines).replace(os.path.realpath('build') + '/', 'build/')
+open(args.output, 'w').write(text)
