@@ -51,7 +51,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - Reset held for 10 cycles with no traffic. Banks gated by write enables see no clock edge and stay unknown, and the scanner sends merged adds that were never requested.
      - serious
      - Every clock gate's enable includes the synchronized reset.
-     - four-state reset simulation on the RTL and the synthesized netlist (make check-reset, make check-reset-gates), run in CI on the RTL; bench runs on the netlists are part of the whole sign-off run, not yet run
+     - four-state reset simulation on the RTL, the synthesized and the final netlist (make check-reset, make check-reset-gates, make check-reset-gates-final), run in CI on the RTL; the bench on the synthesized and the final netlist from three random starts and from all ones (``gatesim`` of the whole sign-off run, record 10)
    * - S1
      - A combined list is being split while single requests bring one result every cycle. Each single's response is a first response and goes ahead of the response queue, so the list's further members wait without bound.
      - serious
