@@ -60,7 +60,7 @@ Whole sign-off run
 
     SIGNOFF FAIL rcc (not signed off): 19 passed; failed: antenna, power, parasitics, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
-The four failures are pending rows under which nothing failed any more (antenna, parasitics, power and record, written before a routed database existed). signoff/pending now lists exactly the checks that miss, so the same database would give SIGNOFF OPEN. By check:
+The four failures are pending rows under which nothing failed any more (antenna, parasitics, power and record, written before a routed database existed). signoff/pending now lists exactly the checks that miss, so a run on the same database should end SIGNOFF OPEN; that run has not been made. By check:
 
 .. list-table::
    :header-rows: 1

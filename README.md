@@ -74,4 +74,4 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make own-checks` | utilization, SLVT, spares, clock, L1 slack, scan shift and four-state reset on the final netlist, and idle power, on `OWN_DB` (default `build/rcc/6_final.odb`) |
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 
-`build/` holds every generated file and is not committed. On this machine `make ci` took 28 to 32 minutes from a clean checkout (mutation check 7 minutes, flow through global placement 20 to 23), the last time at commit 96d370e: 5 passed, 0 failed. The `make sim` step was added after that run.
+`build/` holds every generated file and is not committed. On this machine `.ci/run` took 30 minutes from a clean checkout with an empty HOME (mutation check and the rest of the sign-off function checks 5.5 minutes, `make sim` 3, flow through global placement 19), the last time at commit 4a93b2d: 6 passed, 0 failed.
