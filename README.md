@@ -44,7 +44,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates and balance buffers, global routing with repair, fill, detailed routing, the GDS and the hand-off views (Liberty and SPEF at three corners, LEF, netlist, SDC). A first whole sign-off run on the routed block (record 10): 19 checks pass, among them the bench on the final netlist, equivalence, the RTL proof, crossings, antennas, power and the grid.
 - Idle power within its target on the unit-gated RTL.
 - Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers, L1 slack for the B stepping, and idle against busy power (`make own-checks`).
-- CI (`make ci`) with coverage and mutants from the RTL freeze on, and `make sim` with the clock gate check.
+- CI (`make ci`) with coverage and mutants from the RTL freeze on, and `make sim` with the clock gate and idle checks.
 
 Open:
 
@@ -62,7 +62,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on a clean checkout: `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate check, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation |
+| `make ci` | the test command, run by `.ci/run` on a clean checkout: `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation |
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run`, and the project's own checks; takes hours |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
