@@ -49,3 +49,15 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 1.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 52% starting utilization with spares gave a 118.0 x 236.0 um die
+[[goal]]
+figure = "die_area_um2"
+max = 27900
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"   # 1:2, west and east the long edges
+min = 1.98
+max = 2.02
