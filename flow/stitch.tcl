@@ -1,7 +1,11 @@
 # SCAN CHAINS
-# Flops are cut into scan_chains strips from west to east, of equal length to
-# within one flop, and each strip is walked north on its west half and south
-# on its east half, from scan_in[i] to scan_out[i] on the south edge.
+# A shift path from one flop's QN to the next one's SI is a hold path between
+# the two clock branches, and on separate gated branches about 450 ps of clock
+# path is not shared (runs, record 05). The flops are therefore walked down the
+# clock structure: the flops of one clock gate follow each other, the gates
+# below one parent gate follow each other, and each group starts at the flop
+# nearest to where the walk stands. The walk is then cut into scan_chains
+# chains of equal length to within one flop.
 set block [ord::get_db_block]
 
 proc flop_x {inst} {
@@ -28,6 +32,34 @@ proc sink_flops {net} {
   return $flops
 }
 
+# The clock gate that drives a clock net, through buffers and inverters, or
+# root for the clk port.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return root
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      error "clock net [$net getName] is driven by $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -48,76 +80,147 @@ if {[llength $second_stage] != 1} {
 }
 set second_stage [lindex $second_stage 0]
 
-# STRIPS
-set ordered [lsort -command {apply {{a b} {
-  set dx [expr {[flop_x $a] - [flop_x $b]}]
-  if {$dx != 0} { return [expr {$dx < 0 ? -1 : 1}] }
-  return [expr {[flop_y $a] - [flop_y $b] < 0 ? -1 : 1}]
-}}} $flops]
+# CLOCK STRUCTURE
+# children(node) holds the gates below a gate (or root), members(node) its flops.
+array set children {}
+array set members {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend children([clock_source [[$inst findITerm CLK] getNet]]) $inst
+  }
+}
+foreach inst $flops {
+  if {$inst ne $second_stage} {
+    lappend members([clock_source [[$inst findITerm CLK] getNet]]) $inst
+  }
+}
 
-set count [llength $ordered]
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    incr x [flop_x $inst]
+    incr y [flop_y $inst]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc flops_below {node} {
+  set result {}
+  if {[info exists ::members($node)]} {
+    set result $::members($node)
+  }
+  if {[info exists ::children($node)]} {
+    foreach gate $::children($node) {
+      lappend result {*}[flops_below [$gate getName]]
+    }
+  }
+  return $result
+}
+
+proc distance {x y point} {
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# Nearest-neighbour walk through one group of flops from the cursor.
+proc walk_flops {insts} {
+  set left {}
+  foreach inst $insts {
+    lappend left [list [flop_x $inst] [flop_y $inst] $inst]
+  }
+  while {[llength $left]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $left {
+      set d [expr {abs([lindex $item 0] - $::cursor_x) + abs([lindex $item 1] - $::cursor_y)}]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $left $best] ::cursor_x ::cursor_y inst
+    lappend ::walk $inst
+    set left [lreplace $left $best $best]
+  }
+}
+
+# The items below a node are its own flops, as one group, and each gate with
+# flops below it. The nearest item by centre is taken next.
+proc walk_node {node} {
+  set items {}
+  if {[info exists ::members($node)]} {
+    lappend items [list flops $::members($node) [centre $::members($node)]]
+  }
+  if {[info exists ::children($node)]} {
+    foreach gate $::children($node) {
+      set below [flops_below [$gate getName]]
+      if {[llength $below]} {
+        lappend items [list gate [$gate getName] [centre $below]]
+      }
+    }
+  }
+  while {[llength $items]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+      set d [distance $::cursor_x $::cursor_y [lindex $item 2]]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind content
+    set items [lreplace $items $best $best]
+    if {$kind eq "flops"} {
+      walk_flops $content
+    } else {
+      walk_node $content
+    }
+  }
+}
+
+# The walk starts at the south-west corner of the core, near scan_in[0].
+set walk {}
+set core [$block getCoreArea]
+set cursor_x [$core xMin]
+set cursor_y [$core yMin]
+walk_node root
+set position [lsearch -exact $walk $first_stage]
+set walk [linsert $walk [expr {$position + 1}] $second_stage]
+if {[llength $walk] != [llength $flops]} {
+  error "the clock walk reached [llength $walk] of [llength $flops] scan flops"
+}
+
+# CUT
+# If a cut falls between the two synchronizer stages, the walk is rotated by
+# one flop until none does.
+set count [llength $walk]
 set base [expr {$count / $scan_chains}]
 set extra [expr {$count % $scan_chains}]
-set strips {}
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  lappend strips [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-}
-
-proc strip_of {inst} {
-  set index 0
-  foreach strip $::strips {
-    if {[lsearch -exact $strip $inst] >= 0} {
-      return $index
+for {set rotation 0} {$rotation < $scan_chains} {incr rotation} {
+  set chains {}
+  set start 0
+  set split 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set members_of_chain [lrange $walk $start [expr {$start + $length - 1}]]
+    if {[lindex $members_of_chain end] eq $first_stage} {
+      set split 1
     }
-    incr index
+    lappend chains $members_of_chain
+    incr start $length
   }
-  error "flop [$inst getName] is in no strip"
+  if {!$split} {
+    break
+  }
+  set walk [concat [lrange $walk 1 end] [lindex $walk 0]]
 }
-
-# Both synchronizer stages must share a strip: the second stage trades places
-# with the neighbour of the first stage in that strip.
-set strip_first [strip_of $first_stage]
-set strip_second [strip_of $second_stage]
-if {$strip_first != $strip_second} {
-  set members [lindex $strips $strip_first]
-  set partner [lindex $members [expr {[lindex $members 0] eq $first_stage ? 1 : 0}]]
-  set members [lreplace $members [lsearch -exact $members $partner] [lsearch -exact $members $partner] $second_stage]
-  lset strips $strip_first $members
-  set others [lindex $strips $strip_second]
-  set others [lreplace $others [lsearch -exact $others $second_stage] [lsearch -exact $others $second_stage] $partner]
-  lset strips $strip_second $others
-}
-
-# WALK
-set chains {}
-foreach members $strips {
-  set xs [lsort -integer [lmap inst $members {flop_x $inst}]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set north {}
-  set south {}
-  foreach inst $members {
-    if {[flop_x $inst] < $middle} {
-      lappend north [list [flop_y $inst] $inst]
-    } else {
-      lappend south [list [flop_y $inst] $inst]
-    }
-  }
-  set walk {}
-  foreach item [lsort -integer -index 0 $north] {
-    lappend walk [lindex $item 1]
-  }
-  foreach item [lsort -integer -decreasing -index 0 $south] {
-    lappend walk [lindex $item 1]
-  }
-  set position [lsearch -exact $walk $second_stage]
-  if {$position >= 0} {
-    set walk [lreplace $walk $position $position]
-    set walk [linsert $walk [expr {[lsearch -exact $walk $first_stage] + 1}] $second_stage]
-  }
-  lappend chains $walk
+if {$split} {
+  error "no cut of the clock walk keeps the reset synchronizer stages together"
 }
 
 # CONNECTIONS
