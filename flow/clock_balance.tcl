@@ -124,6 +124,17 @@ proc balance_groups {} {
   return [list $mean $groups $early $late]
 }
 
+# Loads of one net share a chain only within one bin of the core, because a
+# chain in front of loads spread over the die breaks the clock slew limit
+# (clock_balance_163 drove 19 spare flops over half the die in runs, record 10).
+set balance_bin_um 20.0
+proc balance_bin {load} {
+  global balance_bin_um
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[$load getInst] getLocation] x y
+  return [list [expr {int($x / ($balance_bin_um * $dbu))}] [expr {int($y / ($balance_bin_um * $dbu))}]]
+}
+
 # A chain of count buffers in front of the loads, which share one net.
 proc balance_chain {loads count} {
   global block balance_master balance_count
@@ -185,7 +196,8 @@ for {set step 0} {$step < 50} {incr step} {
 set chains {}
 foreach group $groups count $counts {
   if {$count > 0} {
-    dict lappend chains [list [[[lindex $group 0] getNet] getName] $count] [lindex $group 0]
+    set load [lindex $group 0]
+    dict lappend chains [list [[$load getNet] getName] $count {*}[balance_bin $load]] $load
   }
 }
 dict for {key loads} $chains {
@@ -202,7 +214,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach group $groups {
     lassign $group load size average
     if {$mean - $average > $balance_window_ps} {
-      dict lappend chains [[$load getNet] getName] $load
+      dict lappend chains [list [[$load getNet] getName] {*}[balance_bin $load]] $load
     }
   }
   if {![dict size $chains]} {

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * (1.0 + $spare_fraction) + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area * (1.0 + $sizing_spare_fraction) + $macro_area) / $core_utilization}]
 
 set site_width 0.054
 set row_height 0.27
@@ -45,6 +45,10 @@ set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 4 * $core_margin}]
 puts [format "standard cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+if {$die_width * $die_height > $outline_area_um2 ||
+    $die_height / $die_width < [lindex $outline_aspect 0] || $die_height / $die_width > [lindex $outline_aspect 1]} {
+  error [format "die %.3f x %.3f um is outside the outline" $die_width $die_height]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -22,7 +22,7 @@ report_worst_slack -min
 # case analysis, since the resizer leaves a constant net alone.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 -skip_last_gasp

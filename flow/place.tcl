@@ -16,7 +16,7 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */[join $tie_high /]] 0]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 estimate_parasitics -placement
 
 # TIMING REPAIR

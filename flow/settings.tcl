@@ -24,7 +24,9 @@ set buffer_cells    {BUF* HB*}           ;# left out of logic_cells
 # FLOORPLAN
 set eco_nets         {u_lookup.l1_combine_enable u_return.result_drop u_ingress.status_error}
 set core_utilization 0.52
-set spare_fraction   0.025
+set sizing_spare_fraction 0.025          ;# spares counted into the core size, which fixes the outline
+set outline_area_um2 27900               ;# the specification's outline at that size
+set outline_aspect   {1.98 2.02}         ;# die height over width
 set core_margin      2.16                ;# die to core on west and east, doubled on north and south
 set site             asap7sc7p5t
 set macro_gap        2.0                 ;# between macros of one column
@@ -54,6 +56,9 @@ set mesh_pitch_m8    21.6
 set mesh_pitch_m9    25.0
 
 # SCAN AND SPARES
+# Spares are placed at a larger share than the core was sized for, because
+# clock and repair buffers dilute them by about a tenth to the routed block.
+set spare_fraction   0.028
 set scan_chains      16
 set scan_master      SDFHx1_ASAP7_75t_L
 set spare_masters    {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L AOI22x1_ASAP7_75t_L
@@ -63,9 +68,11 @@ set spare_dense_factor 2                 ;# beside the L1 compare and the return
 
 # PLACEMENT
 set place_density    0.62
-set setup_margin_ps  0
+set setup_margin_ps  10
+set slew_margin_pct  20                  ;# routed slews ran up to 20% over the placement estimate
 
 # CLOCK TREE AND ROUTING
-set hold_margin_ps   5
+set hold_margin_ps   12                  ;# extraction took 4 to 7 ps of hold slack (runs, record 10)
+set clock_slew_ps    60
 set fill_masters     {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                       DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
