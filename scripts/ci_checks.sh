@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants, the bench with
-# the clock gate check, the flow through
-# global placement, the early sign-off run and the floorplan and scan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD="${BUILD:-build/rcc}"
-CORES="${CORES:-6}"
+CORES="${CORES:-4}"                  # sign-off function checks
+BENCH_THREADS="${BENCH_THREADS:-2}"
+FLOW_THREADS="${FLOW_THREADS:-10}"   # flow through global placement
 mkdir -p build
 passed=0
 failed=0
@@ -32,21 +31,51 @@ verdict() {
 
 function_checks() {
     signoff run signoff/rcc.toml --only lock,design,bench,coverage,mutants -j "$CORES" \
-        --out build/signoff/ci_function 2>&1 | tee build/ci_function.log
-    verdict build/ci_function.log
+        --out build/signoff/ci_function 2>&1 | tee build/ci_signoff_function.log
+    verdict build/ci_signoff_function.log
 }
+
 
 early_checks() {
     signoff run signoff/rcc.toml --early "$BUILD/3_1_global_place.odb" -j "$CORES" 2>&1 | tee build/ci_early.log
     verdict build/ci_early.log
 }
 
-step "sign-off: lock, design, bench, coverage, mutants" function_checks
-step "bench with the clock gate check" make sim THREADS="$CORES"
-step "flow through global placement" make ci-place
+# The function checks and the bench run beside the flow, on their own cores,
+# and report once the flow's steps are done.
+background() {
+    local name="$1"
+    local log="build/ci_${2}.log"
+    shift 2
+    ( start=$SECONDS
+      if "$@" > "$log" 2>&1; then echo "pass $((SECONDS - start))"; else echo "FAIL $((SECONDS - start))"; fi \
+        > "$log.result" ) &
+    echo "$! $log $name" >> build/ci_background.txt
+}
+
+collect() {
+    while read -r pid log name; do
+        wait "$pid"
+        echo "=== $name"
+        cat "$log"
+        if [ -f "$log.result" ] && read -r result seconds < "$log.result" && [ "$result" = pass ]; then
+            passed=$((passed + 1))
+            echo "=== $name: pass ($seconds s)"
+        else
+            failed=$((failed + 1))
+            echo "=== $name: FAIL"
+        fi
+    done < build/ci_background.txt
+}
+
+rm -f build/ci_background.txt build/ci_*.log.result
+background "sign-off: lock, design, bench, coverage, mutants" function function_checks
+background "bench with the clock gate check" bench make sim THREADS="$BENCH_THREADS"
+step "flow through global placement" make ci-place THREADS="$FLOW_THREADS"
 step "early sign-off on the placed database" early_checks
 step "floorplan and scan targets" make check-floorplan
 step "four-state reset simulation" make check-reset
+collect
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
