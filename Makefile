@@ -169,14 +169,15 @@ global_route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func_summary.txt $(B
 
 # DETAILED ROUTING
 # The router runs on more threads than the other stages, at a fixed count so
-# that its result repeats. It stops after its second iteration (0 and 1):
-# those two take about 2.6 hours here at 14 threads, and the third, which
-# also reroutes every net, would add another 1.5 hours for a 15% cut in
-# violations. The violations left in stand as DRC misses at sign-off.
-# ROUTE_ITERATIONS=64 is the tool's own default, run to convergence.
-ROUTE_THREADS    ?= 14
-ROUTE_ITERATIONS ?= 1
-export ROUTE_ITERATIONS
+# that its result repeats, and to convergence (the tool's own 64 iterations
+# at most). It writes a snapshot after each iteration under
+# build/rcc/route_snapshots. A run that was stopped goes on from the snapshot
+# after iteration N with ROUTE_RESUME=N, which repeats the router's repair
+# schedule from there but not its state, so its result can differ from an
+# uninterrupted run.
+ROUTE_THREADS    ?= 12
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS ROUTE_RESUME
 
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(FLOW_COMMON),threads=$(ROUTE_THREADS) iterations=$(ROUTE_ITERATIONS))
