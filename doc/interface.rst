@@ -130,7 +130,7 @@ Opcodes
      - combinable
    * - ``4'h3``
      - reserved for the B stepping's saturating add
-     - decoded with ``4'h2`` (the low bit is a don't-care), so it is combined as fetch-and-add
+     - decoded with ``4'h2`` (the low bit is a don't-care), so it is combined as fetch-and-add. In the B stepping it is never combined. It is single, forwarded unchanged apart from tag, source and reserved bits, and its response carries the fetched value
    * - ``4'hE``
      - configuration write
      - writes a register, no response
@@ -141,7 +141,7 @@ Opcodes
      - load, store, swap and the rest
      - single, forwarded unchanged apart from tag, source and reserved bits
 
-A request is combinable when its opcode is ``4'h2`` or ``4'h3``, its address is 8-byte aligned (``address[2:0] = 0``), and the enable of its destination class (``destination[11:8]``) is set. Every other request that is not a configuration packet is single. Its key is the destination and ``address[47:3]``.
+A request is combinable when its opcode is ``4'h2`` or ``4'h3`` (only ``4'h2`` in the B stepping), its address is 8-byte aligned (``address[2:0] = 0``), and the enable of its destination class (``destination[11:8]``) is set. Every other request that is not a configuration packet is single. Its key is the destination and ``address[47:3]``.
 
 Configuration registers
 -----------------------
@@ -170,7 +170,7 @@ A configuration packet selects a register with ``address[5:3]``. Destination and
      - ``STATUS``
      - read only
      - 0
-     - bit 0 is reserved for the B stepping's sticky error flag and reads 0; other bits read 0
+     - bit 0 is reserved for the B stepping's sticky error flag and reads 0; other bits read 0. In the B stepping, bit 0 is the sticky error flag (section Flow control) and the other bits read 0
    * - 3 to 7
      - none
      - read only
@@ -237,6 +237,8 @@ Crossbar requests. The block holds a count of crossbar credits, zero after reset
 Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, in cycles 16 to 23 after its reset ends (section Reset). It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later only while credits are withheld as stated above.
 
 A result is accepted when its list ID has a request outstanding at the crossbar with no result accepted for it yet, and a result transferred at the edge that makes the request outstanding is accepted. Any other result (an ID that is free, a request not yet sampled by the crossbar, a list already being split, a duplicate) is dropped, its credit is returned and no response follows. A duplicate is dropped only while its ID does not wait for a result. Once the ID has been reused and its new request sent, a duplicate is taken as the new request's result, so the crossbar port must deliver each result at most once.
+
+In the B stepping, a dropped result sets the sticky error flag, ``STATUS`` bit 0, which holds until the next reset. Results dropped in the quarantine after reset set it too. A configuration read returns 1 in bit 0 when a result transferred after the reset and before the read's own transfer edge was dropped. A result transferred at that same edge is not counted.
 
 Reset
 -----
