@@ -289,4 +289,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# B STEPPING
 include eco/rtl.mk
