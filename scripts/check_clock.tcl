@@ -146,52 +146,24 @@ if {$skew > $skew_bound} {
 }
 
 # PORT REGISTERS
-# Registers fed from an interface input, or driving an interface output,
-# through logic alone. Scan, reset and clock ports are left out.
-proc port_registers {nets direction} {
-  set found [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set io [$iterm getIoType]
-      if {($direction eq "forward" && $io ne "INPUT") || ($direction eq "backward" && $io ne "OUTPUT")} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        dict set found [string map {\\ {}} [$inst getName]] 1
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {[$next getIoType] eq ($direction eq "forward" ? "OUTPUT" : "INPUT")} {
-          lappend nets [$next getNet]
-        }
-      }
-    }
+# Registers that start or end a timed path at a port, as traced by the timer
+# in functional mode. The chain ends on the scan ports are timed and count.
+# rst_n is left out because its path is bounded without clock latency. Clock
+# gates fed from a port are not registers and drop out below.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "rst_n"} {
+    lappend data_inputs $port
   }
-  return $found
+}
+set port_cells [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_cells [string map {\\ {}} [get_full_name [$pin instance]]] 1
+  }
 }
 
-set input_nets {}
-set output_nets {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(in|rsp|xreq|xret)_} [$bterm getName]]} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend input_nets [$bterm getNet]
-  } else {
-    lappend output_nets [$bterm getNet]
-  }
-}
-set port_cells [dict merge [port_registers $input_nets forward] [port_registers $output_nets backward]]
 set port_pins {}
 foreach pin $register_pins {
   if {[dict exists $port_cells [dict get $owners $pin]]} {
@@ -199,7 +171,7 @@ foreach pin $register_pins {
   }
 }
 set port_offset 0.0
-set port_worst ""
+set port_worst none
 foreach pin $port_pins {
   set offset [expr {abs([dict get $arrivals $pin] - $register_mean)}]
   if {$offset > $port_offset} {
@@ -226,6 +198,7 @@ puts $report "sinks $sinks"
 puts $report "register_sinks $registers"
 puts $report "macro_sinks $macro_sinks"
 puts $report "port_registers $port_registers"
+puts $report "port_worst $port_worst"
 puts $report [format "insertion_min_ps %.1f" $low]
 puts $report [format "insertion_mean_ps %.1f" $mean]
 puts $report [format "insertion_max_ps %.1f" $high]
@@ -245,8 +218,8 @@ puts [format "%s corner, %s parasitics: %d sinks (%d registers, %d macro pins) b
   $corner $parasitics $sinks $registers $macro_sinks $tree_cells $gates]
 puts [format "insertion delay %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, registers alone %.1f ps" \
   $low $mean $high $skew $register_skew]
-puts [format "%d port registers arrive %.1f to %.1f ps against a register mean of %.1f ps" \
-  $port_registers $port_low $port_high $register_mean]
+puts [format "%d port registers arrive %.1f to %.1f ps against a register mean of %.1f ps, worst %s at %.1f ps" \
+  $port_registers $port_low $port_high $register_mean $port_worst $port_offset]
 foreach fault $faults {
   puts "FAIL $fault"
 }
