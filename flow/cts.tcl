@@ -25,6 +25,10 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 source flow/clock_balance.tcl
 
+# SCAN CHAINS AFTER THE TREE
+# Stitched again by leaf, now that the leaves exist.
+source flow/stitch.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC
 # reads once the tree exists.

@@ -1,11 +1,12 @@
 # SCAN CHAINS
 # A shift path from one flop's QN to the next one's SI is a hold path between
-# the two clock branches, and on separate gated branches about 450 ps of clock
-# path is not shared (runs, record 05). The flops are therefore walked down the
-# clock structure: the flops of one clock gate follow each other, the gates
-# below one parent gate follow each other, and each group starts at the flop
-# nearest to where the walk stands. The walk is then cut into scan_chains
-# chains of equal length to within one flop.
+# the two clock branches, and on separate branches about 450 ps of clock path
+# is not shared (runs, record 05). The flops are therefore walked down the
+# clock tree: the flops of one clock cell (a gate, or after the tree is built
+# a leaf buffer) follow each other, then the cells below one parent, and each
+# group starts at the flop nearest to where the walk stands. The walk is cut
+# into scan_chains chains of equal length to within one flop. The chains are
+# stitched at global placement by gate, and again once the tree is built.
 set block [ord::get_db_block]
 
 proc flop_x {inst} {
@@ -32,34 +33,6 @@ proc sink_flops {net} {
   return $flops
 }
 
-# The clock gate that drives a clock net, through buffers and inverters, or
-# root for the clk port.
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return root
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      error "clock net [$net getName] has no driver"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![regexp {^(INV|BUF)} $master]} {
-      error "clock net [$net getName] is driven by $master"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return root
-}
-
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -81,18 +54,40 @@ if {[llength $second_stage] != 1} {
 set second_stage [lindex $second_stage 0]
 
 # CLOCK STRUCTURE
-# children(node) holds the gates below a gate (or root), members(node) its flops.
+# The tree is walked from the clk port through clock gates, buffers and
+# inverters. children(node) holds the clock cells that a node drives (root
+# for the port), members(node) the scan flops on its output.
 array set children {}
 array set members {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend children([clock_source [[$inst findITerm CLK] getNet]]) $inst
+set nets [list [list root [[$block findBTerm clk] getNet]]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] node net
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {$inst ne $second_stage} {
+        lappend members($node) $inst
+      }
+    } elseif {[regexp {^(ICG|BUF|INV|CKINV)} $master] && [[$iterm getMTerm] getName] in {CLK A}} {
+      lappend children($node) $inst
+      set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [list [$inst getName] [$output getNet]]
+      }
+    }
   }
 }
-foreach inst $flops {
-  if {$inst ne $second_stage} {
-    lappend members([clock_source [[$inst findITerm CLK] getNet]]) $inst
-  }
+set reached 0
+foreach node [array names members] {
+  incr reached [llength $members($node)]
+}
+if {$reached + 1 != [llength $flops]} {
+  error "the clock tree reaches [expr {$reached + 1}] of [llength $flops] scan flops"
 }
 
 proc centre {insts} {
@@ -273,6 +268,7 @@ proc remove_dead_net {net} {
   }
 }
 
+set old_nets {}
 set report [open $report_dir/scan_chains.txt w]
 set chain 0
 foreach walk $chains {
@@ -289,6 +285,7 @@ foreach walk $chains {
   foreach inst $walk {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
+      lappend old_nets [[$si getNet] getName]
       $si disconnect
     }
     $si connect $previous
@@ -308,6 +305,15 @@ foreach walk $chains {
   incr chain
 }
 close $report
+
+# On a second stitch, nets that fed the old order's SI pins through buffers
+# are left without loads, and go with their buffers.
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_dead_net $net
+  }
+}
 
 set lengths [lmap walk $chains {llength $walk}]
 set longest [tcl::mathfunc::max {*}$lengths]
