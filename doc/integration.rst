@@ -97,7 +97,7 @@ Power
 -----
 
 - The supply pins are the M9 straps of the block's VDD and VSS mesh.
-- The block's M9 straps run north to south in VSS and VDD pairs, 25 um apart, with the VSS strap of the first pair at x = 6.16 um and its VDD strap at 9.36 um.
+- The block's M9 straps run north to south in VSS and VDD pairs, 25 um apart, with the VSS strap of the first pair at x = 6.16 um and its VDD strap at 10.16 um.
 - The static IR drop is judged with the bump map below, as a package would give it: 16 um pads on a staggered grid, 50 um apart along every row and every column, with VDD and VSS alternating along both. Each pad lands on the M9 strap of its own net. The drop is held within 3% per rail from those pads inward, and the chip's own drop up to the pads adds to it and must be budgeted at chip level.
 - The chip must place bumps of both supplies at least as densely as this map over the block. ``scripts/bump_map.py --table`` prints it.
 
@@ -108,31 +108,31 @@ Power
      - VDD pads, x (um)
      - VSS pads, x (um)
    * - 18
-     - 9.36, 109.36
+     - 10.16, 110.16
      - 56.16
    * - 43
-     - 34.36
+     - 35.16
      - 81.16
    * - 68
-     - 59.36
+     - 60.16
      - 6.16, 106.16
    * - 93
-     - 84.36
+     - 85.16
      - 31.16
    * - 118
-     - 9.36, 109.36
+     - 10.16, 110.16
      - 56.16
    * - 143
-     - 34.36
+     - 35.16
      - 81.16
    * - 168
-     - 59.36
+     - 60.16
      - 6.16, 106.16
    * - 193
-     - 84.36
+     - 85.16
      - 31.16
    * - 218
-     - 9.36, 109.36
+     - 10.16, 110.16
      - 56.16
 
 - Each of the 17 macros is counted as 1.8 mW in that analysis.

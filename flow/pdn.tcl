@@ -40,9 +40,51 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # MESH TO THE SUPPLY PINS
+# M8 and M9 carry no signals, so their straps cost no routing.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch_m7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch_m8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch_m9 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width_m9 -spacing 1.6 -pitch $mesh_pitch_m9 -offset 4.0
+
+# CHANNEL MESH
+# The logic channel between the two macro column pairs draws the densest
+# current, and with the bumps a package gives, its drop was the block's worst
+# (VDD 3.7%, runs, record 12). An extra M7 pair stands halfway between the
+# regular ones over the channel and 5.4 um either side of it.
+set core_x0 [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend spans [list [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] xMax] / 1000.0}]]
+  }
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+  if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1] + 0.1} {
+    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+  } else {
+    lappend merged $span
+  }
+}
+set channel {0 0}
+for {set index 1} {$index < [llength $merged]} {incr index} {
+  set gap [list [lindex $merged [expr {$index - 1}] 1] [lindex $merged $index 0]]
+  if {[lindex $gap 1] - [lindex $gap 0] > [lindex $channel 1] - [lindex $channel 0]} {
+    set channel $gap
+  }
+}
+set first_offset [expr {2.0 + $mesh_pitch_m7 / 2.0}]
+set offsets {}
+for {set offset $first_offset} {$core_x0 + $offset <= [lindex $channel 1] + 5.4} {set offset [expr {$offset + $mesh_pitch_m7}]} {
+  if {$core_x0 + $offset >= [lindex $channel 0] - 5.4} {
+    lappend offsets $offset
+  }
+}
+if {![llength $offsets]} {
+  error "no logic channel found between the macro columns"
+}
+puts [format "channel %.2f to %.2f um, %d extra M7 pairs" {*}$channel [llength $offsets]]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch_m7 \
+  -offset [lindex $offsets 0] -number_of_straps [llength $offsets]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

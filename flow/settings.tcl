@@ -52,8 +52,9 @@ set macro_columns {
 set rail_pitch       0.54
 set strap_pitch      10.8
 set mesh_pitch_m7    10.8
-set mesh_pitch_m8    21.6
+set mesh_pitch_m8    10.8
 set mesh_pitch_m9    25.0
+set mesh_width_m9    2.4
 
 # SCAN AND SPARES
 # Spares are placed at a larger share than the core was sized for, because

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 
-STRAP_X = {"VSS": 6.16, "VDD": 9.36}    # strap centres of column 0, um
+STRAP_X = {"VSS": 6.16, "VDD": 10.16}    # strap centres of column 0, um
 COLUMN_PITCH = 25.0
 ROW_PITCH = 25.0
 FIRST_ROW_Y = 18.0
