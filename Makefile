@@ -289,3 +289,4 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+include eco/bench.mk
