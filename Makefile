@@ -289,4 +289,7 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# B STEPPING
+include eco/rtl.mk
 include eco/bench.mk
