@@ -1,6 +1,4 @@
 #!/bin/bash
-# Run by make sim-b-mutants, which passes the B RTL, the patched bench and the runs.
-# Usage: eco/bench_mutants.sh [mutant ...]
 set -u
 
 out=build/b/mutants
