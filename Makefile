@@ -293,3 +293,4 @@ clean-flow:
 
 # B STEPPING
 include eco/rtl.mk
+include eco/bench.mk
