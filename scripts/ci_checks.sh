@@ -71,6 +71,7 @@ collect() {
 rm -f build/ci_background.txt build/ci_*.log.result
 background "sign-off: lock, design, bench, coverage, mutants" function function_checks
 background "bench with the clock gate check" bench make sim THREADS="$BENCH_THREADS"
+background "B stepping bench on the patched RTL" bench_b make sim-b THREADS="$BENCH_THREADS"
 step "flow through global placement" make ci-place THREADS="$FLOW_THREADS"
 step "early sign-off on the placed database" early_checks
 step "floorplan and scan targets" make check-floorplan
