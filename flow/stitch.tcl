@@ -268,6 +268,25 @@ proc remove_dead_net {net} {
   }
 }
 
+# The port buffers that placement put at the scan ports stay, so a second
+# stitch joins the chain at the buffer.
+proc port_buffer {net direction} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells $iterm
+  }
+  if {[llength $cells] != 1} {
+    return NULL
+  }
+  set iterm [lindex $cells 0]
+  set inst [$iterm getInst]
+  set pin [expr {$direction eq "input" ? "A" : "Y"}]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne $pin} {
+    return NULL
+  }
+  return $inst
+}
+
 set old_nets {}
 set report [open $report_dir/scan_chains.txt w]
 set chain 0
@@ -282,6 +301,10 @@ foreach walk $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+  set buffer [port_buffer $previous input]
+  if {$buffer ne "NULL"} {
+    set previous [[$buffer findITerm Y] getNet]
+  }
   foreach inst $walk {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -292,10 +315,19 @@ foreach walk $chains {
     set previous [output_net $inst]
   }
 
-  # The port leaves its old net, and the cells that drove only that net go too.
+  # The port, or the buffer in front of it, leaves its old net, and the cells
+  # that drove only that net go too.
   set old [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [expr {$old eq "NULL" ? "NULL" : [port_buffer $old output]}]
+  if {$buffer ne "NULL"} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
   if {$old ne "NULL" && $old ne $previous} {
     remove_dead_net $old
   }
