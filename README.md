@@ -1,6 +1,6 @@
 # Snakefly-RCC
 
-Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 75,812 placed cells, taps included, in the routed database.
+Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 71,329 standard cells placed in the latest pass (record 12).
 
 <img src="runs/figures/final_a54acdd.png" width="180" alt="Routed block: signal wires on M2 to M7 over four macro columns in two back-to-back pairs, pins on the west and east edges, M9 straps">
 
@@ -8,29 +8,29 @@ Routed block, RTL of commit 96d370e on the flow of commit a54acdd (die 118.0 x 2
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/). The current figures are those of the first pass to GDS (record 10): the unit-gated RTL of commit 96d370e on the flow of commit a54acdd, timed with extracted parasitics by the whole `signoff run`. Figures that rest on the macro's typical-only timing and power view are estimates. The block is **not signed off**: the router stops after its second iteration and leaves violations in, and hold misses by 6.8 ps.
+Figures are from the runs named in the last column (records in runs/). Record 10 is the last pass with a finished route and a whole `signoff run`: the unit-gated RTL of commit 96d370e on the flow of commit a54acdd, with the router stopped after two iterations. Record 12 is the closure pass on the flow of commit ea0ab4e, whose router was still in its second iteration when the session ended; its figures come from global routing and from the snapshot after the router's first iteration, through `signoff run --only slack,clocks,electrical,ir` and the own checks, and are a preview, not sign-off. Figures that rest on the macro's typical-only timing and power view are estimates. The block is **not signed off**.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +1.0 ps worst setup slack (extracted, sign-off) | record 10, a54acdd |
-| Hold, 8 ps uncertainty, also at FF | **-6.8 ps** at FF on 40 scan inputs (TNS -70.7 ps), a miss; the timing ECO that repairs it is not routed yet | record 10 |
-| Scan shift clock 100 MHz | +449.2 ps setup; hold as in functional mode (the scan inputs), -6.8 ps at FF | record 10 |
-| L1 hit and allocate path keeps 60 ps for the B stepping | +447.0 ps through the kept L1 combine enable (`make check-l1-slack`, extracted) | record 10 |
+| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +7.0 ps worst setup slack (extracted, snapshot after routing iteration 0; sign-off slack passes there); +1.0 ps on record 10's finished route | record 12, ea0ab4e |
+| Hold, 8 ps uncertainty, also at FF | +3.0 ps at FF in both modes (snapshot); record 10 missed by 6.8 ps | record 12, ea0ab4e |
+| Scan shift clock 100 MHz | +443.2 ps setup at SS, hold as above | record 12, ea0ab4e |
+| L1 hit and allocate path keeps 60 ps for the B stepping | +447.0 ps through the kept L1 combine enable (`make check-l1-slack`, extracted) | record 10, a54acdd |
 | One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 10 |
 | First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist | record 10 |
-| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 54,600 logic cells, 60,413 in all, at `QUEUE_DEPTH` 8 (about 9% over the estimate, nothing padded or cut); 75,812 placed cells in the routed database, taps, hold and clock cells included | record 10 |
-| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.0 x 236.0 um; 59.8% of the core in the routed database (`make check-utilization`) | record 10 |
-| Spare cells 2 to 3% of standard-cell area, spread | **1.99%**, a miss; every row point within 13.2 um of a spare cluster (`make check-spares`) | record 10 |
-| SLVT at most 25% of cells | 3.12% (`make check-slvt`) | record 10 |
-| Full scan, 16 chains | 10,524 scan flops (spares included) in 16 chains of 657 and 658, shifted through every chain of the final netlist (`make check-scan-final`) | record 10 |
+| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 54,600 logic cells, 60,413 in all, at `QUEUE_DEPTH` 8 (about 9% over the estimate, nothing padded or cut); 71,329 standard cells after routing iteration 0, with 2,826 hold cells (7,823 in record 10) | record 12 |
+| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.0 x 236.0 um (27,856 um2, height over width 1.999); 52.8% at global placement, 58.8% after routing iteration 0 (`make check-utilization`) | record 12 |
+| Spare cells 2 to 3% of standard-cell area, spread | 2.25%; **17.3 um** from the north-east corner of the core to the nearest cluster against the project's 15 um, a miss (`make check-spares`) | record 12 |
+| SLVT at most 25% of cells | 3.38% (`make check-slvt`) | record 12 |
+| Full scan, 16 chains | 10,541 scan flops (spares included) in 16 chains of 658 and 659, ordered by the clock tree; shift through every chain of the final netlist checked on record 10's netlist (`make check-scan-final`) | records 12 and 10 |
 | Standard-cell idle power at most 15% of full load | 11.7% (2.599 of 22.132 mW, typical corner, extracted parasitics; `make check-idle-power`) | record 10 |
-| Port registers near the mean clock arrival (30 ps) | within 28.4 ps at SS and 17.1 ps at FF over the project's 798 port registers (`make check-clock`); the sign-off command counts 826 and finds one 30.4 ps from the mean (its own limit is 55.6 ps); skew over all sinks 71.2 ps at SS against the project's own 60 ps bound, a miss | record 10 |
-| Signal routing on M1 to M7 | M2 to M7, 650 mm of wire; the router stops after its second iteration with 2,129 of its own violations (1,466 rule violations and 93 shorts by sign-off's count) | record 10 |
-| Static IR drop within 3% per rail | VDD within; **VSS 3.43%**, a miss, with 8 VSS bumps on the die against 15 VDD | record 10 |
-| DRC, LVS, antennas | antennas clean; DRC 31 violations in 58 of 288 sampled windows; LVS 70 shorts, all among the router's violations | record 10 |
+| Port registers near the mean clock arrival (30 ps) | 830 port registers, counted as the sign-off command counts them, within **34.6 ps** at SS (the command's own limit is 55.6 ps) and 22.4 ps at FF; skew over all sinks **89.4 ps** at SS against the project's own 60 ps, a miss (`make check-clock`) | record 12 |
+| Signal routing on M1 to M7 | M2 to M7; the router runs to convergence and had 20,544 of its own violations after iteration 0 when the session ended; record 10's route, stopped after two iterations, kept 2,129 | record 12 |
+| Static IR drop within 3% per rail | VDD 2.60%, VSS 2.06% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 12 |
+| DRC, LVS, antennas | on record 10's route: antennas clean; DRC 31 violations in 58 of 288 sampled windows, all at the router's signal vias; LVS 70 shorts among the router's violations | record 10 |
 | Standard-cell and macro power | 53.1 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 10 |
 
-The whole sign-off run of record 10 gave `SIGNOFF FAIL` only because four pending rows were left over from before the routed database; signoff/pending now names exactly the checks that miss (routing, DRC, LVS, slack, clocks, electrical, IR) and the project's own misses.
+signoff/pending names every check that misses or is not yet judged on a finished route (routing, DRC, LVS, slack, clocks, electrical) and the project's own misses (clock skew and port registers, spare reach).
 
 ## Status
 
@@ -41,19 +41,23 @@ Closed:
 - The Snakefly-RCC specification, interface note, integration notes and design review table (in doc/), with two Murphi protocol models (`make model`). Each review finding names the run that covers it, and those runs pass.
 - The whole RTL, with the three nets of the B stepping kept by name (L1 combine enable, the return stage's drop, `STATUS` bit 0) and the egress and response queues sharing one module.
 - A self-checking testbench with a reference model (ten runs, about 15 s together), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines (591) and of branches (230), with one exclusion and its reason. Mutants caught on the unit-gated RTL: 29 of 30 and 19 of 20 (default draw), 29 of 30 and 17 of 20 (seed 2), 26 of 30 and 16 of 20 (seed 3); the survivors are listed in runs/.
-- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates and balance buffers, global routing with repair, fill, detailed routing, the GDS and the hand-off views (Liberty and SPEF at three corners, LEF, netlist, SDC). A first whole sign-off run on the routed block (record 10): 19 checks pass, among them the bench on the final netlist, equivalence, the RTL proof, crossings, antennas, power and the grid.
+- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, balance buffers and a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the GDS and the hand-off views (Liberty and SPEF at three corners, LEF, netlist, SDC).
+- Scan chains ordered by the clock tree: 2,672 hold cells after the tree against 7,823, and hold met at FF in both modes on the first routed snapshot (record 12).
+- Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
 - Idle power within its target on the unit-gated RTL.
-- Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers, L1 slack for the B stepping, and idle against busy power (`make own-checks`).
-- CI (`make ci`) with coverage and mutants from the RTL freeze on, and `make sim` with the clock gate and idle checks.
+- The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 12 of 12 hand-drawn mutants of the patched RTL caught; eco/README.rst and eco/README-bench.rst).
+- Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (now counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
+- CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement.
 
 Open:
 
-- Detailed routing stops after its second iteration (2 h 55 min at 14 threads), so the routed database keeps 2,129 of the router's violations, and routing, DRC and LVS fail on them (record 10). A third full iteration costs another 1.5 hours; the remaining violations are to be repaired on the routed database, where the router starts from the existing wires.
-- Hold misses by 6.8 ps at FF on 40 scan inputs. The timing ECO stage (`make eco`) repairs it with hold buffers, but its routing step did not finish within the session.
-- Clock slew at TT on 83 clock pins (86.1 ps against 60), 65 of them spare scan flops that the balance buffers drive in scattered groups; 19 clock gate enables over the 0.25 ns slew limit at SS.
-- Static drop on VSS 3.43% against 3%.
-- Clock skew over all sinks 71.2 ps at SS against the project's own bound of 60 ps; spare cells 1.99% of standard-cell area against the 2% floor.
-- The B stepping.
+- Detailed routing of record 12's pass did not finish within the session (iteration 1 was running); routing, DRC and LVS are judged only on record 10's route, which stopped after two iterations. The M2 end-of-line keep-outs, the largest group, sit between two input pins of one cell, so padding does not help and convergence is the fix (record 12). `ROUTE_RESUME` has not been run.
+- Clock slew at TT on 16 clock pins (87.8 ps against 60), and skew over all sinks 89.4 ps at SS against the project's 60 ps, with port registers within 34.6 ps against the plan's 30 ps (record 12).
+- Two scan ports lost their buffers in the second stitch on record 12's pass (fixed in the flow for the next pass).
+- Spares reach 17.3 um from one corner of the core.
+- Hold cells are not yet in the hundreds: the clock tree is 472 ps deep at SS and its unshared part under 5% OCV costs hold cells on register paths.
+- Setup margin at SS is +7.0 ps on the snapshot; the RTL has not been changed for it.
+- The timing ECO stage's reroute, the B stepping's metal ECO script, its proofs and sign-off configuration, the hand-off views of both steppings and release 1.0.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
@@ -62,16 +66,17 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on a clean checkout: `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation |
+| `make ci` | the test command, run by `.ci/run` on a clean checkout: the flow through global placement on 10 threads, `signoff run --early` on the placed database, the floorplan and scan check and the four-state reset simulation, while `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks and `make sim-b` run beside the flow |
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run`, and the project's own checks; takes hours |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
-| `make detail_route` | detailed routing on `ROUTE_THREADS` threads (14), stopped after iterations 0 and 1 (`ROUTE_ITERATIONS=1`; 64 is the tool's own default); the two took 69 and 103 minutes (record 10) |
+| `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N. Iteration 0 took 87 minutes on a shared machine (record 12) |
 | `make eco` | the timing ECO on the routed database (`build/rcc/5_3_eco.odb`), not yet part of the chain to GDS |
 | `make views` | Liberty and SPEF for each corner, the abstract LEF, netlist, GDS and constraints in `build/rcc/views/` |
 | `make sim` | the testbench on the RTL with Verilator (`TEST=name` for one run), with a check bound into every clock gate that an enabled gate receives its clock edge |
+| `make b-rtl`, `make sim-b` | the B stepping's RTL (patches in eco/rtl applied to a copy in `build/b`) and its bench with the two B runs (patches in eco/tb); `make sim-b-on-a` and `make sim-b-mutants` show the B runs fail on the A RTL and on mutants |
 | `make model` | the Murphi models, outside CI |
 | `make own-checks` | utilization, SLVT, spares, clock, L1 slack, scan shift and four-state reset on the final netlist, and idle power, on `OWN_DB` (default `build/rcc/6_final.odb`) |
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 
-`build/` holds every generated file and is not committed. On this machine `.ci/run` took 30 minutes from a clean checkout with an empty HOME (mutation check and the rest of the sign-off function checks 5.5 minutes, `make sim` 3, flow through global placement 19), the last time at commit 4a93b2d: 6 passed, 0 failed.
+`build/` holds every generated file and is not committed. On this machine `.ci/run` took 30 minutes from a clean checkout with an empty HOME, with its steps one after another (mutation check and the rest of the sign-off function checks 5.5 minutes, `make sim` 3, flow through global placement 19), the last time at commit 4a93b2d: 6 passed, 0 failed. Its steps now run side by side; that version has not been timed on a quiet machine, because the router of record 12 held the cores, and its steps were run one by one on record 12's pass instead.
