@@ -35,10 +35,12 @@ if {$resume eq ""} {
     -droute_end_iter $::env(ROUTE_ITERATIONS)
 } else {
   # A resumed run goes on with the router's own schedule of repair
-  # iterations from the next one, up to iteration 24. The router itself
-  # would treat the routed snapshot as an ECO and spend three passes over
-  # every worker on it first. An iteration without violations left in its
-  # workers passes quickly.
+  # iterations from the next one, up to iteration 24. The router keeps no
+  # violation markers in a snapshot, and repair steps alone then see none
+  # and change nothing (a trial from the snapshot after iteration 0 ended
+  # at once with 0 violations, runs, record 12). So one incremental pass
+  # over every worker comes first, which rechecks the existing wires and
+  # routes only what is open, as the router does for a routed database.
   set shape 8
   set marker 32
   set schedule [list \
@@ -65,6 +67,7 @@ if {$resume eq ""} {
     23 {7 -5 8 $shape $marker [expr {10*$shape}] 0.95 2} \
     24 {7 -6 8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.95 0}]
   detailed_route -single_step_dr -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+  drt::step_dr 7 0 3 $shape 0 0 0.95 3 true
   foreach {iteration step} $schedule {
     if {$iteration <= $resume || $iteration > $::env(ROUTE_ITERATIONS)} {
       continue

@@ -112,7 +112,7 @@ Global routing
 Detailed routing
 ----------------
 
-The router now runs to convergence (the tool's own schedule of 64 iterations at most) on 12 threads, and writes a snapshot of the database after every iteration (the router's ``snapshot`` debug switch, into ``build/rcc/route_snapshots``). ``ROUTE_RESUME=N`` goes on from the snapshot after iteration N with the router's repair schedule, through ``detailed_route -single_step_dr``; that path has not been run yet.
+The router now runs to convergence (the tool's own schedule of 64 iterations at most) on 12 threads, and writes a snapshot of the database after every iteration (the router's ``snapshot`` debug switch, into ``build/rcc/route_snapshots``). ``ROUTE_RESUME=N`` goes on from the snapshot after iteration N with the router's repair schedule, through ``detailed_route -single_step_dr`` (see below).
 
 The machine also ran an ECO trial, a stepping's bench and this record's sign-off checks, so the router got about 10 of its 12 threads. Iteration 0 took 87 minutes and left 20,544 violations (20,872 in record 10), 6,342 of them M2 end-of-line keep-out lines::
 
@@ -127,7 +127,9 @@ The machine also ran an ECO trial, a stepping's bench and this record's sign-off
     [INFO DRT-0267] cpu time = 14:06:30, elapsed time = 01:27:08, memory = 23425.96 (MB), peak = 25827.68 (MB)
     Total wire length = 684944 um.
 
-Iteration 1 had reached 20% after 40 minutes when this record was written, and the session ended before the router did. The convergence curve, the time of each later iteration and the routed database of this pass are therefore still open. The snapshots stay in the build folder, so the next session resumes the run rather than repeating iteration 0.
+Iteration 1 had reached 20% after 30 minutes when the kernel stopped the router for lack of memory (``Out of memory: Killed process ... openroad.bin``, 27.4 GB resident, with an ECO trial of 10 GB and the sign-off checks below beside it). The convergence curve, the time of each later iteration and the routed database of this pass are therefore still open.
+
+The snapshot after iteration 0 survived, and ``ROUTE_RESUME=0`` was tried on it by hand. The router read it, ran one repair step, reported 0 violations and wrote a database that still held the wires of iteration 0: a snapshot carries no violation markers, and repair steps alone see none. That database was deleted. The resumed run now starts with one incremental pass over every worker, which rechecks the existing wires as the router does for a routed database. That version has not been run, so the next pass routes from global routing again, with no other job that needs much memory beside it.
 
 Sign-off checks on the snapshot after iteration 0
 -------------------------------------------------
@@ -207,5 +209,5 @@ What was not run
 
 - The router did not finish, so routing, DRC and LVS were not judged on this pass, and the chain to GDS through make did not run.
 - No whole ``signoff run`` was made on this pass; the partial run above used the snapshot after iteration 0.
-- ``ROUTE_RESUME`` was not exercised.
+- ``ROUTE_RESUME`` was run once, in a version that did not work (above); the fixed version was not run.
 - A clean-checkout CI run was started on this machine and stopped after an hour in global placement, starved of cores by the router. The steps of ``make ci`` were run one by one on this pass instead (floorplan and scan check, the early sign-off on the placed database, ``make sim-b``), and the changed CI script was run with stand-in commands, one of them failing, to check how it counts.

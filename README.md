@@ -8,7 +8,7 @@ Routed block, RTL of commit 96d370e on the flow of commit a54acdd (die 118.0 x 2
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/). Record 10 is the last pass with a finished route and a whole `signoff run`: the unit-gated RTL of commit 96d370e on the flow of commit a54acdd, with the router stopped after two iterations. Record 12 is the closure pass on the flow of commit ea0ab4e, whose router was still in its second iteration when the session ended; its figures come from global routing and from the snapshot after the router's first iteration, through `signoff run --only slack,clocks,electrical,ir` and the own checks, and are a preview, not sign-off. Figures that rest on the macro's typical-only timing and power view are estimates. The block is **not signed off**.
+Figures are from the runs named in the last column (records in runs/). Record 10 is the last pass with a finished route and a whole `signoff run`: the unit-gated RTL of commit 96d370e on the flow of commit a54acdd, with the router stopped after two iterations. Record 12 is the closure pass on the flow of commit ea0ab4e, whose router ran out of memory in its second iteration; its figures come from global routing and from the snapshot after the router's first iteration, through `signoff run --only slack,clocks,electrical,ir` and the own checks, and are a preview, not sign-off. Figures that rest on the macro's typical-only timing and power view are estimates. The block is **not signed off**.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -25,7 +25,7 @@ Figures are from the runs named in the last column (records in runs/). Record 10
 | Full scan, 16 chains | 10,541 scan flops (spares included) in 16 chains of 658 and 659, ordered by the clock tree; shift through every chain of the final netlist checked on record 10's netlist (`make check-scan-final`) | records 12 and 10 |
 | Standard-cell idle power at most 15% of full load | 11.7% (2.599 of 22.132 mW, typical corner, extracted parasitics; `make check-idle-power`) | record 10 |
 | Port registers near the mean clock arrival (30 ps) | 830 port registers, counted as the sign-off command counts them, within **34.6 ps** at SS (the command's own limit is 55.6 ps) and 22.4 ps at FF; skew over all sinks **89.4 ps** at SS against the project's own 60 ps, a miss (`make check-clock`) | record 12 |
-| Signal routing on M1 to M7 | M2 to M7; the router runs to convergence and had 20,544 of its own violations after iteration 0 when the session ended; record 10's route, stopped after two iterations, kept 2,129 | record 12 |
+| Signal routing on M1 to M7 | M2 to M7; the router runs to convergence and had 20,544 of its own violations after iteration 0 when it ran out of memory in iteration 1; record 10's route, stopped after two iterations, kept 2,129 | record 12 |
 | Static IR drop within 3% per rail | VDD 2.60%, VSS 2.06% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 12 |
 | DRC, LVS, antennas | on record 10's route: antennas clean; DRC 31 violations in 58 of 288 sampled windows, all at the router's signal vias; LVS 70 shorts among the router's violations | record 10 |
 | Standard-cell and macro power | 53.1 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 10 |
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- Detailed routing of record 12's pass did not finish within the session (iteration 1 was running); routing, DRC and LVS are judged only on record 10's route, which stopped after two iterations. The M2 end-of-line keep-outs, the largest group, sit between two input pins of one cell, so padding does not help and convergence is the fix (record 12). `ROUTE_RESUME` has not been run.
+- Detailed routing of record 12's pass did not finish: the router ran out of memory in iteration 1 with other jobs beside it; routing, DRC and LVS are judged only on record 10's route, which stopped after two iterations. The M2 end-of-line keep-outs, the largest group, sit between two input pins of one cell, so padding does not help and convergence is the fix (record 12). `ROUTE_RESUME` failed its one trial (a snapshot carries no violation markers) and its fixed version has not been run.
 - Clock slew at TT on 16 clock pins (87.8 ps against 60), and skew over all sinks 89.4 ps at SS against the project's 60 ps, with port registers within 34.6 ps against the plan's 30 ps (record 12).
 - Two scan ports lost their buffers in the second stitch on record 12's pass (fixed in the flow for the next pass).
 - Spares reach 17.3 um from one corner of the core.
