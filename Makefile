@@ -294,3 +294,4 @@ clean-flow:
 # B STEPPING
 include eco/rtl.mk
 include eco/bench.mk
+include eco/b.mk

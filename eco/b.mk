@@ -1,0 +1,96 @@
+# B STEPPING DATABASE
+# The metal ECO starts from a routed A database and never rebuilds it, so a
+# missing start stops the target instead of running the A flow.
+B_START      ?= $(BUILD)/6_final.odb
+A_GDS        ?= $(BUILD)/6_final.gds
+B_BUILD      ?= build/rcc_b
+B_STAMPS     := $(B_BUILD)/stamps
+B_THREADS    ?= 3
+ECO_B_ROUTE  ?= 0
+ECO_B_ROUTE_ITERATIONS ?= 4
+export ECO_B_ROUTE ECO_B_ROUTE_ITERATIONS
+
+B_OPENROAD = /usr/bin/time -f '%e' -o $(B_BUILD)/logs/$(1).seconds \
+	openroad -no_init -no_splash -exit -threads $(B_THREADS) -log $(B_BUILD)/logs/$(1).log $(2)
+
+.PHONY: b-eco b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-signoff-logic b-checks
+
+define need_start
+	@test -f $(1) || { echo "$(1) is missing: the B stepping needs the routed A database, make final first"; exit 1; }
+endef
+
+$(B_STAMPS)/eco.hash: FORCE
+	$(call need_start,$(B_START))
+	$(call stamp,$(B_START) flow/eco_b.tcl flow/eco_b_route.tcl $(FLOW_COMMON),route=$(ECO_B_ROUTE) iterations=$(ECO_B_ROUTE_ITERATIONS))
+
+$(B_BUILD)/6_final.odb $(B_BUILD)/6_final.def $(B_BUILD)/6_final.v &: $(B_STAMPS)/eco.hash $(SETUP_DONE)
+	@mkdir -p $(B_BUILD)/logs $(B_BUILD)/reports
+	ECO_B_START=$(B_START) ECO_B_DIR=$(B_BUILD) THREADS=$(B_THREADS) $(call B_OPENROAD,eco_b,flow/eco_b.tcl)
+
+b-eco: $(B_BUILD)/6_final.odb
+	@sed -n '/spares used/,$$p' $(B_BUILD)/reports/eco_b.txt
+
+b-netlist: $(B_BUILD)/6_final.v
+
+# GDS
+$(B_BUILD)/6_final.gds: $(B_BUILD)/6_final.def scripts/write_gds.py
+	/usr/bin/time -f '%e' -o $(B_BUILD)/logs/6_gds.seconds \
+	klayout -b -r scripts/write_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def=$(abspath $(B_BUILD)/6_final.def) -rd lefs="$(abspath $(wildcard $(BUILD)/setup/lef/*.lef))" \
+	  -rd cells="$(CELL_GDS)" -rd design=$(DESIGN) -rd allow_empty='fakeregfile_128x64' -rd gds=$@ \
+	  > $(B_BUILD)/logs/6_gds.log 2>&1 || { tail $(B_BUILD)/logs/6_gds.log; exit 1; }
+
+b-gds: $(B_BUILD)/6_final.gds
+
+# XOR BELOW M1
+# Every layer of the kit's map under M1 (19/0) that the A GDS holds, with the
+# threshold and Vt implants, which the map numbers above the metals.
+B_XOR_LAYERS := 1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 88/0 97/0 98/0
+XOR = klayout -b -r scripts/xor_base_layers.py -rd a=$(1) -rd b=$(2) -rd layers="$(B_XOR_LAYERS)" -rd below=19 \
+	-rd report=$(3)
+
+b-xor: $(B_BUILD)/6_final.gds
+	$(call need_start,$(A_GDS))
+	$(call XOR,$(A_GDS),$<,$(B_BUILD)/reports/xor.txt)
+
+# The XOR must fail on a copy of the A GDS with one cell moved by 0.054 um,
+# one placement site.
+b-xor-fault:
+	$(call need_start,$(A_GDS))
+	@mkdir -p $(B_BUILD)/fault
+	klayout -b -r tests/faults/move_instance.py -rd source=$(A_GDS) -rd target=$(B_BUILD)/fault/moved.gds -rd shift=0.054
+	@if $(call XOR,$(A_GDS),$(B_BUILD)/fault/moved.gds,$(B_BUILD)/fault/xor.txt); then \
+	  echo "b-xor-fault: the moved cell was not caught"; exit 1; fi; \
+	grep -q 'polygons differ' $(B_BUILD)/fault/xor.txt || { echo "b-xor-fault: the XOR failed for another reason"; exit 1; }; \
+	echo "b-xor-fault: the moved cell was caught"
+
+# PATCHED RTL, SYNTHESIZED
+# The reference of the equivalence proof, from flow/synth.tcl as the A flow
+# runs it.
+B_SYNTH ?= build/rcc_b_synth
+
+b-synth: b-rtl
+	$(MAKE) --no-print-directory synth BUILD=$(B_SYNTH) RTL_FILES='$(B_RTL_FILES)'
+
+# NETLIST CHECKS
+# The chains must be those of the A stitch report, since the flag's flop keeps
+# its place on its chain.
+b-scan: $(B_BUILD)/6_final.v
+	$(call need_python,b-scan)
+	python3 scripts/scan_shift.py --name b-scan --netlist $< --report $(BUILD)/reports/scan_chains.txt \
+	  --work $(B_BUILD)/own/scan
+
+b-reset: $(B_BUILD)/6_final.v
+	$(call need_python,b-reset)
+	python3 scripts/reset_four_state.py --name b-reset --netlist $< --work $(B_BUILD)/own/reset
+
+B_SIGNOFF_ONLY ?= equiv,rtl,frozen
+
+b-signoff-logic: $(B_BUILD)/6_final.odb $(B_BUILD)/6_final.gds
+	signoff run signoff/rcc_b.toml -D a_start=$(B_START) --only $(B_SIGNOFF_ONLY) --out build/signoff/b_logic -j 2
+
+b-checks:
+	@failed=0; for target in b-xor b-xor-fault b-scan b-reset; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed = 0 ]; then echo "CHECK PASS b-checks"; else echo "CHECK FAIL b-checks, $$failed failed"; exit 1; fi
