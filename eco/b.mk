@@ -13,7 +13,7 @@ export ECO_B_ROUTE ECO_B_ROUTE_ITERATIONS
 B_OPENROAD = /usr/bin/time -f '%e' -o $(B_BUILD)/logs/$(1).seconds \
 	openroad -no_init -no_splash -exit -threads $(B_THREADS) -log $(B_BUILD)/logs/$(1).log $(2)
 
-.PHONY: b-eco b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-signoff-logic b-checks
+.PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-signoff-logic b-checks
 
 define need_start
 	@test -f $(1) || { echo "$(1) is missing: the B stepping needs the routed A database, make final first"; exit 1; }
@@ -64,6 +64,17 @@ b-xor-fault:
 	grep -q 'polygons differ' $(B_BUILD)/fault/xor.txt || { echo "b-xor-fault: the XOR failed for another reason"; exit 1; }; \
 	echo "b-xor-fault: the moved cell was caught"
 
+# The ECO's own checks must stop a session in which a cell moved.
+b-eco-fault: $(SETUP_DONE)
+	$(call need_start,$(B_START))
+	@mkdir -p $(B_BUILD)/fault/eco/logs
+	@if ECO_B_START=$(B_START) ECO_B_DIR=$(B_BUILD)/fault/eco ECO_B_FAULT=tests/faults/eco_b_move_cell.tcl THREADS=$(B_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(B_THREADS) flow/eco_b.tcl > $(B_BUILD)/fault/eco/logs/eco_b.log 2>&1; then \
+	  echo "b-eco-fault: the moved cell was not caught"; exit 1; fi; \
+	grep 'was moved' $(B_BUILD)/fault/eco/logs/eco_b.log | head -n 1; \
+	grep -q 'was moved' $(B_BUILD)/fault/eco/logs/eco_b.log || { echo "b-eco-fault: the session failed for another reason"; exit 1; }; \
+	echo "b-eco-fault: the moved cell was caught"
+
 # PATCHED RTL, SYNTHESIZED
 # The reference of the equivalence proof, from flow/synth.tcl as the A flow
 # runs it.
@@ -90,7 +101,7 @@ b-signoff-logic: $(B_BUILD)/6_final.odb $(B_BUILD)/6_final.gds
 	signoff run signoff/rcc_b.toml -D a_start=$(B_START) --only $(B_SIGNOFF_ONLY) --out build/signoff/b_logic -j 2
 
 b-checks:
-	@failed=0; for target in b-xor b-xor-fault b-scan b-reset; do \
+	@failed=0; for target in b-xor b-xor-fault b-eco-fault b-scan b-reset; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed = 0 ]; then echo "CHECK PASS b-checks"; else echo "CHECK FAIL b-checks, $$failed failed"; exit 1; fi

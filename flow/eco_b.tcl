@@ -323,6 +323,11 @@ foreach iterm $chain_loads {
 touch $chain_net destroyed
 odb::dbNet_destroy $chain_net
 
+# Deliberate faults for the test of the checks below (make b-eco-fault)
+if {[info exists ::env(ECO_B_FAULT)]} {
+  source $::env(ECO_B_FAULT)
+}
+
 # CHECKS
 # Only the spares may change their pins, only the nets above may change, and
 # no cell moves or changes master.
