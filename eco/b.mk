@@ -13,7 +13,7 @@ export ECO_B_ROUTE ECO_B_ROUTE_ITERATIONS
 B_OPENROAD = /usr/bin/time -f '%e' -o $(B_BUILD)/logs/$(1).seconds \
 	openroad -no_init -no_splash -exit -threads $(B_THREADS) -log $(B_BUILD)/logs/$(1).log $(2)
 
-.PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-signoff-logic b-checks
+.PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-timing b-signoff-logic b-checks
 
 define need_start
 	@test -f $(1) || { echo "$(1) is missing: the B stepping needs the routed A database, make final first"; exit 1; }
@@ -94,6 +94,19 @@ b-scan: $(B_BUILD)/6_final.v
 b-reset: $(B_BUILD)/6_final.v
 	$(call need_python,b-reset)
 	python3 scripts/reset_four_state.py --name b-reset --netlist $< --work $(B_BUILD)/own/reset
+
+# TIMING THROUGH THE SPARES
+# Setup at the slow corner and hold at the fast one, from the flow's own
+# extraction. The ECO's nets must be routed, so B_TIMING_DB names a routed B
+# database.
+B_TIMING_DB ?= $(B_BUILD)/6_final.odb
+
+b-timing:
+	$(call need_start,$(B_TIMING_DB))
+	CHECK_DB=$(B_TIMING_DB) CHECK_REPORT=$(B_BUILD)/reports/eco_b_paths.txt \
+	  openroad -no_init -no_splash -exit -threads $(B_THREADS) scripts/report_eco_b_paths.tcl > $(B_BUILD)/logs/eco_b_paths.log 2>&1 || \
+	  { tail $(B_BUILD)/logs/eco_b_paths.log; exit 1; }
+	@cat $(B_BUILD)/reports/eco_b_paths.txt
 
 B_SIGNOFF_ONLY ?= equiv,rtl,frozen
 

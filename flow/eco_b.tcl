@@ -188,7 +188,7 @@ proc use_spare {change kind others} {
   lassign [centre $inst] x y
   dict set ::spares_used [$inst getName] $change
   note [format "ECO B: %s uses %s (%s) at %.2f %.2f um, %.1f um from the %d cells it joins" $change \
-    [$inst getName] [[$inst getMaster] getName] $x $y $cost [llength $others]]
+    [$inst getName] [[$inst getMaster] getName] $x $y $cost [llength [lsort -unique $others]]]
   return $inst
 }
 
@@ -274,7 +274,12 @@ note "ECO B: $change, [llength $flop_candidates] free spare flops on the clock r
 set flop [use_spare $change sdfhx1 \
   [concat [lmap iterm $status_loads {$iterm getInst}] [list [$drop_source getInst] [$tie_pin getInst]]]]
 require {[lsearch -exact $flop_candidates $flop] >= 0} "[$flop getName] is off the clock root or its chain"
-set hold [use_spare $change nor2x1 [list $flop [$drop_source getInst]]]
+# The flop's QN is an x1 output that already drives the STATUS multiplexer and
+# the chain, so the flop counts twice in the NOR2's distance. The NOR2 then
+# sits by the flop and the stronger drop driver takes the long wire. With
+# equal weights every spare on a path between the two ties, and the first one
+# found, halfway across the die, put 308 ps of slew on QN at the slow corner.
+set hold [use_spare $change nor2x1 [list $flop $flop [$drop_source getInst]]]
 set next [use_spare $change ao21x1 [list $hold $flop]]
 
 # Reset comes from the net of its buffer tree whose driver is nearest the
