@@ -118,4 +118,190 @@ The A bench expects the A behaviour of ``4'h3`` throughout. It uses ``4'h3`` for
 
 To see whether anything else differs, we ran the bench once more with a copy of the model that excuses a ``4'h3`` sent single and a ``STATUS`` bit 0 read as 1. The copy was not kept. Eight runs passed, ``resources`` stalled as above, and ``sweep`` failed only its 11 coverage counts. The A bench on the A RTL passed all ten runs in the same tree. A full check of the B stepping needs a model and tests with the B rules.
 
-Not checked here: the equivalence of an ECO netlist with the patched RTL, the timing of either change on the routed database, and the scan chain with the flag's flop in use.
+The equivalence of the ECO netlist, the scan chains with the flag's flop in use and the timing of both changes are covered in section Metal ECO.
+
+Metal ECO
+---------
+
+``flow/eco_b.tcl`` makes the B database from a routed A database in one OpenROAD session. It starts from the database that make names in ``B_START`` (``build/rcc/6_final.odb`` by default, ``5_2_route.odb`` serves as well), finds the kept nets and the spare cells by name and by connection, and reconnects pins as in the gate-level forms above. No cell is placed, moved or resized, and the clock nets are not touched. The session writes ``build/rcc_b/6_final.odb`` with its DEF and netlist, and its log ``build/rcc_b/reports/eco_b.txt`` lists every spare it uses and every net it creates, cuts or reconnects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make b-eco``
+     - B database, DEF and netlist in ``build/rcc_b``
+   * - ``make b-gds``
+     - B GDS, by ``scripts/write_gds.py`` as in the A flow
+   * - ``make b-xor``
+     - XOR of the layers below M1 between the A and the B GDS (``scripts/xor_base_layers.py``)
+   * - ``make b-synth``
+     - the patched RTL synthesized by ``flow/synth.tcl`` into ``build/rcc_b_synth``, the reference of the equivalence proof
+   * - ``make b-scan``, ``make b-reset``
+     - scan shift through every chain and the four-state reset simulation on the B netlist
+   * - ``make b-timing``
+     - setup, hold and slew through each spare in use, on a routed B database (``B_TIMING_DB``)
+   * - ``make b-signoff-logic``
+     - ``signoff run signoff/rcc_b.toml --only equiv,rtl,frozen``
+   * - ``make b-xor-fault``, ``make b-eco-fault``
+     - the XOR and the session's own checks, each on a copy with one cell moved by one site
+   * - ``make b-checks``
+     - XOR, both fault runs, scan and reset
+
+The sign-off configuration of the B stepping is ``signoff/rcc_b.toml``. It includes the locked limits unchanged, takes the B RTL from ``eco/design_b.json`` and the patched bench from ``build/b/tb``, and uses the resynthesized B RTL as ``files.synth``, so that ``equiv`` proves the ECO netlist against the patched RTL. Its ``[frozen]`` table starts from the A database and keeps placement, base layers, clock tree, ports, pins, pin order, outline and V0. V0 is the only layer below M1 that sign-off reads from the database. Goals bound ``cells_added``, ``cells_resized`` and ``cells_moved`` at 0. ``cells_removed`` has no bound because it counts the kept tie cell, which stays placed without a load.
+
+Spare choice
+~~~~~~~~~~~~
+
+- A spare is free while every input is still on its own cluster's tie-low and its output is open.
+- Each gate is the free spare of its kind with the least sum of Manhattan distances to the cells it connects to.
+- The flag's NOR2 counts the flop twice. Its QN is an x1 output that also drives the ``STATUS`` multiplexer and the chain, so the NOR2 is kept beside the flop and the ``AND2x2`` that drives ``result_drop`` takes the long wire. With equal weights every spare on a path between the two is equally near, and the first one found, halfway across the die, left 308 ps of slew on QN at the slow corner against the 250 ps limit.
+- A spare flop qualifies only if its clock pin reaches ``clk`` through buffers and inverters alone, its SI is driven, and its QN feeds the next stage of a chain rather than a ``scan_out`` port. All 165 spare flops of the stand-in qualify.
+- The QN net of the flop is merged into ``u_ingress.status_error``, so the chain's next stage stays behind the flop and the chain order does not change.
+- Reset is taken from the net of the reset buffer tree whose driver is nearest the AO21. Only buffers are followed, so every such net carries ``reset`` itself.
+
+The session stops if any cell changed master, origin, orientation or placement status, if the nets whose pins changed are not exactly the logged ones, if one of them is a clock net or reaches a clock pin, if a change takes more than 30 spare cells, or if the flop lost its place on its chain.
+
+Result on the stand-in A database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the script on the routed A database of the last whole pass (``6_final.odb``, 195,610 instances with fill, 165 spare clusters). Both changes take 4 spare cells together, all four in the west region next to the L1 compare and the configuration read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Change
+     - Place (um)
+   * - ``spare_102_ao21x1``
+     - ``AO21x1``
+     - saturating add
+     - 20.41, 141.62
+   * - ``spare_103_sdfhx1``
+     - ``SDFHx1``
+     - sticky error flag
+     - 26.97, 147.82
+   * - ``spare_103_nor2x1``
+     - ``NOR2x1``
+     - sticky error flag
+     - 24.19, 148.37
+   * - ``spare_103_ao21x1``
+     - ``AO21x1``
+     - sticky error flag
+     - 26.14, 148.09
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edit
+     - Pins
+   * - ``u_lookup.l1_combinable_buffered``
+     - created
+     - kept buffer Y, ``spare_102_ao21x1/A1``
+   * - ``u_lookup.l1_combine_enable``
+     - reconnected
+     - kept buffer Y off, ``spare_102_ao21x1/Y`` on
+   * - ``_009797_`` (QN of ``config_response[88]_reg``)
+     - reconnected
+     - ``spare_102_ao21x1/A2`` on
+   * - ``u_ingress.status_error``
+     - reconnected
+     - tie cell off, ``spare_103_sdfhx1/QN``, ``spare_103_nor2x1/A`` and the chain's next stage (``hold21655/A``) on
+   * - ``u_return.result_drop``
+     - reconnected
+     - ``spare_103_nor2x1/B`` on
+   * - ``net11387`` (reset tree)
+     - reconnected
+     - ``spare_103_ao21x1/B`` on
+   * - ``u_ingress.status_error_clear``
+     - created
+     - ``spare_103_nor2x1/Y``, ``spare_103_ao21x1/A1`` and ``A2``
+   * - ``u_ingress.status_error_next_n``
+     - created
+     - ``spare_103_ao21x1/Y``, ``spare_103_sdfhx1/D``
+   * - ``spare_102_low``, ``spare_103_low``
+     - cut
+     - the used inputs off their cluster's tie-low
+   * - ``spare_103_sdfhx1_scan``
+     - removed
+     - merged into ``u_ingress.status_error``
+
+The 10 nets that remain lose their wires and get guides from the incremental global route, which runs from before the first edit to after the last. The edited database is also saved as ``build/rcc_b/5_eco_edit.odb``.
+
+Routing
+~~~~~~~
+
+Detailed routing is one call, ``eco_b_reroute`` in ``flow/eco_b_route.tcl``, entered with the nets' guides in place. By default (``ECO_B_ROUTE=0``) it leaves them unrouted, so the B database that make writes is good for the logic proofs and the XOR below M1, and not for timing, DRC or LVS. A plain ``detailed_route`` on the whole routed database (``ECO_B_ROUTE=1``) had not completed 10% of its first iteration after 20 minutes at 3 threads, at 6.3 GB and rising, and we stopped it.
+
+As a trial, we ran the touched-net route being developed as ``flow/eco_route.tcl`` (commit 8ca768a, not part of this tree) on ``5_eco_edit.odb``. It routed the 10 nets in 4.6 minutes at 3 threads with no violation left and 4.0 GB at most. That routed copy gave the timing below, and its GDS passes the XOR below M1 as well. The route is meant to replace the body of ``eco_b_reroute``.
+
+The B column comes from ``make b-timing`` on that routed copy, and the A column from the same reports on the A database, both with the flow's extraction and the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A
+     - B
+   * - worst setup through the combine enable's driver, slow corner
+     - 447.0 ps (kept buffer)
+     - 402.6 ps (``spare_102_ao21x1``)
+   * - worst hold through that driver, fast corner
+     - 59.5 ps
+     - 71.9 ps
+   * - worst setup into the flag's flop D, slow corner
+     -
+     - 221.0 ps
+   * - worst hold into the flag's flop D, fast corner
+     -
+     - 47.6 ps
+   * - worst hold through the flag's QN, fast corner
+     -
+     - 24.2 ps (``config_response[0]_reg``)
+   * - slew on the flag's QN, slow corner
+     -
+     - 52.2 ps
+
+The combine enable loses 44 ps of setup slack and keeps far more than the 60 ps that the plan asks for.
+
+Proofs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ECO session checks
+     - pass, 4 spare cells and 11 nets, no cell moved or resized, clock nets unchanged
+   * - ``make b-eco-fault``
+     - caught, ``cell config_response\[88\]_reg was moved, resized or removed``
+   * - ``make b-xor``
+     - pass, 0 polygons differ on each of 15 layers
+   * - ``make b-xor-fault`` (an ``INVx1`` moved by 0.054 um)
+     - caught, 12 of the 15 layers differ
+   * - ``make b-scan``
+     - pass, 16 chains of 657 and 658 flops, the same as the A stitch report
+   * - ``make b-reset``
+     - pass, 406 samples and none unknown
+   * - ``signoff validate signoff/rcc_b.toml``
+     - valid
+   * - sign-off ``equiv``
+     - pass, 6 of 6 items in 719 s, compared with ``scan_en`` at 0
+   * - sign-off ``equiv`` of the A database against the same reference
+     - fail, 29 registers and 32 macro inputs differ, and ``u_ingress.status_error_reg`` has no partner
+   * - sign-off ``frozen``
+     - pass, 8 of 8 items, ``cells_added``, ``cells_resized`` and ``cells_moved`` 0, ``cells_removed`` 1 (the tie cell), ``nets_rerouted`` 9
+
+The sign-off runs used ``--only equiv,frozen``. The run of the A database was a scratch copy of the configuration with the A files and is not kept.
+
+Not done
+~~~~~~~~
+
+- The B database that make writes is not routed. Sign-off's ``routing``, ``drc``, ``lvs``, ``slack`` and the other layout and timing checks have not been run on any B database.
+- Sign-off's ``rtl`` check against the B RTL has not been run. ``equiv`` against the resynthesized B RTL stands in for it.
+- The B bench (``make sim-b``) has not been run on the B netlist, and the B design file has not been through sign-off's ``design`` check.
+- The stand-in is the routed A database of the last whole pass, whose routing still has the violations listed in ``signoff/pending``. The spares, nets and timing above will change on the next A database.
