@@ -15,12 +15,12 @@ B_OPENROAD = /usr/bin/time -f '%e' -o $(B_BUILD)/logs/$(1).seconds \
 
 .PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-timing b-signoff-logic b-checks
 
-define need_start
-	@test -f $(1) || { echo "$(1) is missing: the B stepping needs the routed A database, make final first"; exit 1; }
+define need_file
+	@test -f $(1) || { echo "$(1) is missing: $(2)"; exit 1; }
 endef
 
 $(B_STAMPS)/eco.hash: FORCE
-	$(call need_start,$(B_START))
+	$(call need_file,$(B_START),the B stepping starts from the routed A database)
 	$(call stamp,$(B_START) flow/eco_b.tcl flow/eco_b_route.tcl $(FLOW_COMMON),route=$(ECO_B_ROUTE) iterations=$(ECO_B_ROUTE_ITERATIONS))
 
 $(B_BUILD)/6_final.odb $(B_BUILD)/6_final.def $(B_BUILD)/6_final.v &: $(B_STAMPS)/eco.hash $(SETUP_DONE)
@@ -50,13 +50,13 @@ XOR = klayout -b -r scripts/xor_base_layers.py -rd a=$(1) -rd b=$(2) -rd layers=
 	-rd report=$(3)
 
 b-xor: $(B_BUILD)/6_final.gds
-	$(call need_start,$(A_GDS))
+	$(call need_file,$(A_GDS),the XOR compares with the A GDS)
 	$(call XOR,$(A_GDS),$<,$(B_BUILD)/reports/xor.txt)
 
 # The XOR must fail on a copy of the A GDS with one cell moved by 0.054 um,
 # one placement site.
 b-xor-fault:
-	$(call need_start,$(A_GDS))
+	$(call need_file,$(A_GDS),the XOR compares with the A GDS)
 	@mkdir -p $(B_BUILD)/fault
 	klayout -b -r tests/faults/move_instance.py -rd source=$(A_GDS) -rd target=$(B_BUILD)/fault/moved.gds -rd shift=0.054
 	@if $(call XOR,$(A_GDS),$(B_BUILD)/fault/moved.gds,$(B_BUILD)/fault/xor.txt); then \
@@ -66,7 +66,7 @@ b-xor-fault:
 
 # The ECO's own checks must stop a session in which a cell moved.
 b-eco-fault: $(SETUP_DONE)
-	$(call need_start,$(B_START))
+	$(call need_file,$(B_START),the B stepping starts from the routed A database)
 	@mkdir -p $(B_BUILD)/fault/eco/logs
 	@if ECO_B_START=$(B_START) ECO_B_DIR=$(B_BUILD)/fault/eco ECO_B_FAULT=tests/faults/eco_b_move_cell.tcl THREADS=$(B_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(B_THREADS) flow/eco_b.tcl > $(B_BUILD)/fault/eco/logs/eco_b.log 2>&1; then \
@@ -102,7 +102,7 @@ b-reset: $(B_BUILD)/6_final.v
 B_TIMING_DB ?= $(B_BUILD)/6_final.odb
 
 b-timing:
-	$(call need_start,$(B_TIMING_DB))
+	$(call need_file,$(B_TIMING_DB),give a routed B database in B_TIMING_DB)
 	CHECK_DB=$(B_TIMING_DB) CHECK_REPORT=$(B_BUILD)/reports/eco_b_paths.txt \
 	  openroad -no_init -no_splash -exit -threads $(B_THREADS) scripts/report_eco_b_paths.tcl > $(B_BUILD)/logs/eco_b_paths.log 2>&1 || \
 	  { tail $(B_BUILD)/logs/eco_b_paths.log; exit 1; }
@@ -111,7 +111,9 @@ b-timing:
 B_SIGNOFF_ONLY ?= equiv,rtl,frozen
 
 b-signoff-logic: $(B_BUILD)/6_final.odb $(B_BUILD)/6_final.gds
-	signoff run signoff/rcc_b.toml -D a_start=$(B_START) --only $(B_SIGNOFF_ONLY) --out build/signoff/b_logic -j 2
+	$(call need_file,$(B_SYNTH)/1_synth.v,make b-synth first)
+	signoff run signoff/rcc_b.toml -D a_start=$(B_START) -D b_dir=$(B_BUILD) -D b_synth=$(B_SYNTH) \
+	  --only $(B_SIGNOFF_ONLY) --out build/signoff/b_logic -j 2
 
 b-checks:
 	@failed=0; for target in b-xor b-xor-fault b-eco-fault b-scan b-reset; do \
