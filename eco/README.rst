@@ -166,7 +166,7 @@ The session stops if any cell changed master, origin, orientation or placement s
 Result on the stand-in A database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the script on the routed A database of the last whole pass (``6_final.odb``, 195,610 instances with fill, 165 spare clusters). Both changes take 4 spare cells together, all four in the west region next to the L1 compare and the configuration read.
+We ran the script on the routed A database of the last whole pass (``6_final.odb``, 195,610 instances with fill, 165 spare clusters). Both changes take 4 spare cells together, all four in the west region next to the L1 compare and the configuration read. From ``5_2_route.odb`` of the same pass the script makes the same edit.
 
 .. list-table::
    :header-rows: 1
@@ -291,17 +291,18 @@ Proofs
      - valid
    * - sign-off ``equiv``
      - pass, 6 of 6 items in 719 s, compared with ``scan_en`` at 0
+   * - sign-off ``rtl``
+     - pass, 6 of 6 items in 959 s, every point proved against the B RTL with ``scan_en`` at 0
    * - sign-off ``equiv`` of the A database against the same reference
      - fail, 29 registers and 32 macro inputs differ, and ``u_ingress.status_error_reg`` has no partner
    * - sign-off ``frozen``
      - pass, 8 of 8 items, ``cells_added``, ``cells_resized`` and ``cells_moved`` 0, ``cells_removed`` 1 (the tie cell), ``nets_rerouted`` 9
 
-The sign-off runs used ``--only equiv,frozen``. The run of the A database was a scratch copy of the configuration with the A files and is not kept.
+The sign-off runs used ``--only equiv,frozen`` and ``--only rtl``. The run of the A database was a scratch copy of the configuration with the A files and is not kept.
 
 Not done
 ~~~~~~~~
 
 - The B database that make writes is not routed. Sign-off's ``routing``, ``drc``, ``lvs``, ``slack`` and the other layout and timing checks have not been run on any B database.
-- Sign-off's ``rtl`` check against the B RTL has not been run. ``equiv`` against the resynthesized B RTL stands in for it.
-- The B bench (``make sim-b``) has not been run on the B netlist, and the B design file has not been through sign-off's ``design`` check.
+- The B bench (``make sim-b``) has not been run on the B netlist. Sign-off's ``design`` check passes on ``eco/design_b.json`` (14 of 14 items), and ``bench``, ``gatesim`` and the rest of the function group were not run with it.
 - The stand-in is the routed A database of the last whole pass, whose routing still has the violations listed in ``signoff/pending``. The spares, nets and timing above will change on the next A database.
