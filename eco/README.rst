@@ -141,7 +141,7 @@ Metal ECO
    * - ``make b-scan``, ``make b-reset``
      - scan shift through every chain and the four-state reset simulation on the B netlist
    * - ``make b-timing``
-     - setup, hold and slew through each spare in use, on a routed B database (``B_TIMING_DB``)
+     - worst setup and hold through each spare in use, with the full paths and their slews in its log, on a routed B database (``B_TIMING_DB``)
    * - ``make b-signoff-logic``
      - ``signoff run signoff/rcc_b.toml --only equiv,rtl,frozen``
    * - ``make b-xor-fault``, ``make b-eco-fault``
@@ -157,14 +157,14 @@ Spare choice
 - A spare is free while every input is still on its own cluster's tie-low and its output is open.
 - Each gate is the free spare of its kind with the least sum of Manhattan distances to the cells it connects to.
 - The flag's NOR2 counts the flop twice. Its QN is an x1 output that also drives the ``STATUS`` multiplexer and the chain, so the NOR2 is kept beside the flop and the ``AND2x2`` that drives ``result_drop`` takes the long wire. With equal weights every spare on a path between the two is equally near, and the first one found, halfway across the die, left 308 ps of slew on QN at the slow corner against the 250 ps limit.
-- A spare flop qualifies only if its clock pin reaches ``clk`` through buffers and inverters alone, its SI is driven, and its QN feeds the next stage of a chain rather than a ``scan_out`` port. All 165 spare flops of the stand-in qualify.
+- A spare flop qualifies only if its clock pin reaches ``clk`` through buffers and inverters alone, its SI is driven, and its QN feeds the next stage of a chain rather than a ``scan_out`` port. All 165 spare flops of the A database of the last pass qualify.
 - The QN net of the flop is merged into ``u_ingress.status_error``, so the chain's next stage stays behind the flop and the chain order does not change.
 - Reset is taken from the net of the reset buffer tree whose driver is nearest the AO21. Only buffers are followed, so every such net carries ``reset`` itself.
 
 The session stops if any cell changed master, origin, orientation or placement status, if the nets whose pins changed are not exactly the logged ones, if one of them is a clock net or reaches a clock pin, if a change takes more than 30 spare cells, or if the flop lost its place on its chain.
 
-Result on the stand-in A database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Result on the A database of the last pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran the script on the routed A database of the last whole pass (``6_final.odb``, 195,610 instances with fill, 165 spare clusters). Both changes take 4 spare cells together, all four in the west region next to the L1 compare and the configuration read. From ``5_2_route.odb`` of the same pass the script makes the same edit.
 
@@ -265,7 +265,7 @@ The B column comes from ``make b-timing`` on that routed copy, and the A column 
      -
      - 52.2 ps
 
-The combine enable loses 44 ps of setup slack and keeps far more than the 60 ps that the plan asks for.
+The combine enable loses 44 ps of setup slack and keeps far more than the 60 ps required by the Snakefly-RCC specification, section B stepping.
 
 Proofs
 ~~~~~~
@@ -305,4 +305,4 @@ Not done
 
 - The B database that make writes is not routed. Sign-off's ``routing``, ``drc``, ``lvs``, ``slack`` and the other layout and timing checks have not been run on any B database.
 - The B bench (``make sim-b``) has not been run on the B netlist. Sign-off's ``design`` check passes on ``eco/design_b.json`` (14 of 14 items), and ``bench``, ``gatesim`` and the rest of the function group were not run with it.
-- The stand-in is the routed A database of the last whole pass, whose routing still has the violations listed in ``signoff/pending``. The spares, nets and timing above will change on the next A database.
+- The A database used here is the one of the last whole pass, whose routing still has the violations listed in ``signoff/pending``. The spares, nets and timing above will change on the next A database.
