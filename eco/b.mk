@@ -58,7 +58,7 @@ b-xor: $(B_BUILD)/6_final.gds
 b-xor-fault:
 	$(call need_file,$(A_GDS),the XOR compares with the A GDS)
 	@mkdir -p $(B_BUILD)/fault
-	klayout -b -r tests/faults/move_instance.py -rd source=$(A_GDS) -rd target=$(B_BUILD)/fault/moved.gds -rd shift=0.054
+	klayout -b -r tests/cases/fault_move_instance.py -rd source=$(A_GDS) -rd target=$(B_BUILD)/fault/moved.gds -rd shift=0.054
 	@if $(call XOR,$(A_GDS),$(B_BUILD)/fault/moved.gds,$(B_BUILD)/fault/xor.txt); then \
 	  echo "b-xor-fault: the moved cell was not caught"; exit 1; fi; \
 	grep -q 'polygons differ' $(B_BUILD)/fault/xor.txt || { echo "b-xor-fault: the XOR failed for another reason"; exit 1; }; \
@@ -68,7 +68,7 @@ b-xor-fault:
 b-eco-fault: $(SETUP_DONE)
 	$(call need_file,$(B_START),the B stepping starts from the routed A database)
 	@mkdir -p $(B_BUILD)/fault/eco/logs
-	@if ECO_B_START=$(B_START) ECO_B_DIR=$(B_BUILD)/fault/eco ECO_B_FAULT=tests/faults/eco_b_move_cell.tcl THREADS=$(B_THREADS) \
+	@if ECO_B_START=$(B_START) ECO_B_DIR=$(B_BUILD)/fault/eco ECO_B_FAULT=tests/cases/fault_eco_b_move_cell.tcl THREADS=$(B_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(B_THREADS) flow/eco_b.tcl > $(B_BUILD)/fault/eco/logs/eco_b.log 2>&1; then \
 	  echo "b-eco-fault: the moved cell was not caught"; exit 1; fi; \
 	grep 'was moved' $(B_BUILD)/fault/eco/logs/eco_b.log | head -n 1; \
