@@ -189,16 +189,50 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 detail_route: $(BUILD)/5_2_route.odb
 
 # TIMING ECO
-# Repair on the routed database with extracted parasitics. Its router starts
-# from the existing wires, so it also works on the violations that detailed
-# routing left, in the cheaper incremental and violation-only modes.
+# Repair on the routed database with extracted parasitics, then a route of
+# the touched nets alone (flow/eco_route.tcl), which leaves every other wire
+# as it was. The route runs in steps: the windows of a first pass, each a band
+# of the die, which bounds the router's memory, and then whole-die passes for
+# the nets that a held wire blocked, released together with that wire. Every
+# step runs at a fixed thread count so that its result repeats.
+ECO_THREADS ?= 4
+ECO_WINDOWS ?= 3
+ECO_PASSES  ?= 3
+
 $(STAMPS)/timing_eco.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
 
-$(BUILD)/5_3_eco.odb: $(STAMPS)/timing_eco.hash
-	$(call OPENROAD,5_3_eco,flow/timing_eco.tcl)
+$(BUILD)/5_3_eco_repair.odb: private THREADS = $(ECO_THREADS)
 
-eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco_repair.odb: $(STAMPS)/timing_eco.hash
+	$(call OPENROAD,5_3_eco_repair,flow/timing_eco.tcl)
+
+$(STAMPS)/eco_route.hash: $(BUILD)/5_3_eco_repair.odb FORCE
+	$(call stamp,$< flow/eco_route.tcl $(FLOW_COMMON),threads=$(ECO_THREADS) windows=$(ECO_WINDOWS) passes=$(ECO_PASSES))
+
+$(BUILD)/5_3_eco.odb: private THREADS = $(ECO_THREADS)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.hash
+	@in=5_3_eco_repair; step=0; : > $(BUILD)/reports/5_3_eco_released.txt; \
+	for pass in $$(seq $(ECO_PASSES)); do \
+	  windows=$$(if [ $$pass = 1 ]; then echo $(ECO_WINDOWS); else echo 1; fi); \
+	  for window in $$(seq $$windows); do \
+	    step=$$((step + 1)); out=5_3_eco_step$$step; \
+	    echo "ECO route step $$step: pass $$pass, window $$window of $$windows"; \
+	    ECO_IN=$$in ECO_OUT=$$out ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES) ECO_WINDOW=$$window ECO_WINDOWS=$$windows \
+	      $(call OPENROAD,5_3_eco_step$$step,flow/eco_route.tcl) || exit 1; \
+	    cat $(BUILD)/reports/$${out}_released.txt >> $(BUILD)/reports/5_3_eco_released.txt; \
+	    if [ $$in != 5_3_eco_repair ]; then rm -f $(BUILD)/$$in.odb; fi; \
+	    in=$$out; \
+	  done; \
+	done; \
+	mv $(BUILD)/$$in.odb $@
+
+$(BUILD)/reports/5_3_eco_%_summary.txt: $(BUILD)/5_3_eco.odb $(STAMPS)/report.hash
+	STAGE=5_3_eco MODE=$* $(call OPENROAD,5_3_eco_$*,flow/report.tcl)
+
+eco: $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_func_summary.txt $(BUILD)/reports/5_3_eco_shift_summary.txt
+	@cat $(BUILD)/reports/5_3_eco_func_summary.txt $(BUILD)/reports/5_3_eco_shift_summary.txt
 
 # FILL, NETLIST AND GDS
 $(STAMPS)/finish.hash: $(BUILD)/5_2_route.odb FORCE

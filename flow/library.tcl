@@ -181,3 +181,68 @@ proc require_connected_supplies {{legal 1}} {
   }
   puts "every supply pin connected"
 }
+
+# ECO
+proc net_terminals {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+proc eco_snapshot {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [net_terminals $net]
+  }
+  return [dict create insts $insts nets $nets]
+}
+
+# Cells that are new, resized or moved since the snapshot, fill left out.
+proc eco_changed_insts {block before} {
+  set insts [dict get $before insts]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $insts $name] || [dict get $insts $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets that are new, changed their terminals, or reach a changed cell.
+proc eco_touched_nets {block before} {
+  set nets [dict get $before nets]
+  set touched {}
+  foreach inst [eco_changed_insts $block $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_terminals $net]} {
+      dict set touched $name $net
+    }
+  }
+  return [lmap net [dict values $touched] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}

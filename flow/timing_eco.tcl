@@ -13,20 +13,23 @@ foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/5_3_eco_before.spef
 }
 read_mode func
-report_worst_slack -max
-report_worst_slack -min
-
-# CELLS BEFORE THE ECO
-# Every cell that exists now is locked through legalization, so only the
-# cells that the repair adds or resizes can move.
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getOrigin]]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set wns [sta::worst_slack_scene [sta::find_scene $corner] $side]
+    puts [format "timing ECO: before, %s %s wns %.1f ps" $corner $side [sta::time_sta_ui $wns]]
+  }
 }
 
-# REPAIR
+# STATE BEFORE THE ECO
+set before [eco_snapshot $block]
+
+# FILL OUT
+# The fill goes back with the masters of the routing stage, which places the
+# same cells in every gap that no new or resized cell has reached.
 remove_fillers
 global_route -start_incremental
+
+# REPAIR
 set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 5 -skip_last_gasp \
@@ -36,62 +39,45 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
-# CHANGED CELLS AND THEIR NETS
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# LEGALIZATION
+# Every cell that existed before is locked, so only new and resized cells move.
+set changed [eco_changed_insts $block $before]
 puts "timing ECO: [llength $changed] cells added or resized"
 set masters {}
 foreach inst $changed {
   dict incr masters [[$inst getMaster] getName]
 }
 puts "timing ECO: by master $masters"
-
-# Fill goes back ahead of the router, as in the routing stage.
+set movable {}
+foreach inst $changed {
+  dict set movable $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 if {[llength $changed]} {
   detailed_placement
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-filler_placement [lmap master $fill_masters {regsub {_L$} $master {_*}}]
 
-# REROUTE
-# The router keeps every wire that no change touched.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
+# FILL BACK
+filler_placement [lmap master $fill_masters {regsub {_L$} $master {_*}}]
+check_placement -verbose
+global_connect
+
+# NETS TO REROUTE
+set nets [eco_touched_nets $block $before]
+foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "timing ECO: [dict size $nets] nets rerouted"
+puts "timing ECO: [llength $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-if {[dict size $nets]} {
-  set_thread_count $threads
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
-}
-if {![design_is_routed -verbose]} {
-  error "the timing ECO left open nets"
-}
-
-check_placement -verbose
-global_connect
-require_connected_supplies
-save_stage 5_3_eco
+save_stage 5_3_eco_repair

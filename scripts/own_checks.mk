@@ -17,7 +17,7 @@ L1_COMBINE_NET ?= u_lookup.l1_combine_enable
 OWN_CHECKS := check-utilization check-slvt check-spares check-clock check-l1-slack \
 	check-scan-final check-reset-gates-final check-idle-power
 
-.PHONY: check-reset check-reset-gates check-scan own-checks $(OWN_CHECKS)
+.PHONY: check-reset check-reset-gates check-scan check-eco-route own-checks $(OWN_CHECKS)
 
 define need_python
 	@command -v python3 >/dev/null || { echo "error: python3 is not on PATH"; echo "CHECK FAIL $(1)"; exit 1; }
@@ -116,6 +116,31 @@ check-reset-gates-final:
 	  { tail $(OWN_DIR)/reset_gates_final/write_netlist.log; echo "CHECK FAIL reset-gates-final"; exit 1; }
 	python3 scripts/reset_four_state.py --name reset-gates-final --netlist $(OWN_DIR)/reset_gates_final/netlist.v \
 	  --work $(OWN_DIR)/reset_gates_final
+
+# TIMING ECO
+# Wires, fill and rule violations of the routed database before the ECO
+# against the one after it. The violations of each come from a session of
+# its own, since the router's checker works on the loaded design only.
+ECO_BEFORE ?= $(BUILD)/5_2_route.odb
+ECO_AFTER  ?= $(BUILD)/5_3_eco.odb
+ECO_RELEASED ?= $(BUILD)/reports/5_3_eco_released.txt
+
+check-eco-route:
+	@mkdir -p $(OWN_DIR)/eco_route
+	@rm -f $(OWN_DIR)/eco_route/*.txt $(OWN_DIR)/eco_route/*.rpt
+	@for database in "$(ECO_BEFORE)" "$(ECO_AFTER)"; do \
+	  test -f "$$database" || { echo "error: database $$database is missing"; echo "CHECK FAIL eco-route"; exit 1; }; \
+	done
+	@cp "$(ECO_BEFORE)" $(OWN_DIR)/eco_route/before.odb
+	@cp "$(ECO_AFTER)" $(OWN_DIR)/eco_route/after.odb
+	@CHECK_STEP=before CHECK_SOURCE=$(ECO_BEFORE) CHECK_DB=$(OWN_DIR)/eco_route/before.odb \
+	  CHECK_WORK=$(OWN_DIR)/eco_route timeout $(OWN_TIMEOUT) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_eco_route.tcl \
+	  > $(OWN_DIR)/eco_route/before.log 2>&1 || \
+	  { tail $(OWN_DIR)/eco_route/before.log; echo "CHECK FAIL eco-route"; exit 1; }
+	$(call own_session,eco_route,scripts/check_eco_route.tcl,CHECK_STEP=after CHECK_SOURCE=$(ECO_AFTER) \
+	  CHECK_DB=$(OWN_DIR)/eco_route/after.odb CHECK_BEFORE=$(OWN_DIR)/eco_route/before.odb CHECK_WORK=$(OWN_DIR)/eco_route \
+	  CHECK_RELEASED=$(ECO_RELEASED))
 
 # ALL OF THEM
 # Every check runs, whatever the ones before it gave. A check passes when make

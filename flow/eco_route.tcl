@@ -1,0 +1,442 @@
+source flow/settings.tcl
+source flow/library.tcl
+
+# The router only ever sees a scratch copy of the design, in which the nets
+# to route are the only signal nets. Every other wire near them becomes an
+# obstruction, every cell away from their pins is deleted, and a wall closes
+# the region around their guides, so a router worker has nothing to do away
+# from the change and no wire that stays can move. The new wires are then
+# copied into the design, read a second time, which is written out.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+open_stage $eco_in {}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set design_db [odb::dbDatabase_create]
+odb::read_db $design_db $build/$eco_in.odb
+set design_block [[$design_db getChip] getBlock]
+set design_tech [$design_db getTech]
+set start [clock seconds]
+
+# GCELLS
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+set columns [llength $xs]
+set rows [llength $ys]
+set die [$block getDieArea]
+lappend xs [$die xMax]
+lappend ys [$die yMax]
+
+proc gcell_range {x1 y1 x2 y2} {
+  global pitch_x pitch_y columns rows
+  return [list [expr {max(0, $x1 / $pitch_x)}] [expr {max(0, $y1 / $pitch_y)}] \
+    [expr {min($columns - 1, max(0, $x2 - 1) / $pitch_x)}] [expr {min($rows - 1, max(0, $y2 - 1) / $pitch_y)}]]
+}
+
+proc guide_box {net} {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  if {![llength $boxes]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
+# Gcells are marked in an array, and a summed-area table of the marks tells
+# at once whether a box touches one.
+proc mark {marks_name x1 y1 x2 y2 halo} {
+  upvar $marks_name marks
+  global columns rows
+  lassign [gcell_range $x1 $y1 $x2 $y2] i1 j1 i2 j2
+  for {set i [expr {max(0, $i1 - $halo)}]} {$i <= min($columns - 1, $i2 + $halo)} {incr i} {
+    for {set j [expr {max(0, $j1 - $halo)}]} {$j <= min($rows - 1, $j2 + $halo)} {incr j} {
+      set marks($i,$j) 1
+    }
+  }
+}
+
+proc summed {marks_name table_name} {
+  upvar $marks_name marks $table_name table
+  global columns rows
+  for {set i -1} {$i < $columns} {incr i} {
+    set table($i,-1) 0
+  }
+  for {set j 0} {$j < $rows} {incr j} {
+    set table(-1,$j) 0
+    set left 0
+    for {set i 0} {$i < $columns} {incr i} {
+      incr left [info exists marks($i,$j)]
+      set table($i,$j) [expr {$left + $table($i,[expr {$j - 1}])}]
+    }
+  }
+}
+
+proc touches {table_name x1 y1 x2 y2} {
+  upvar #0 $table_name table
+  lassign [gcell_range $x1 $y1 $x2 $y2] i1 j1 i2 j2
+  set i0 [expr {$i1 - 1}]
+  set j0 [expr {$j1 - 1}]
+  return [expr {$table($i2,$j2) - $table($i0,$j2) - $table($i2,$j0) + $table($i0,$j0) > 0}]
+}
+
+# NETS TO ROUTE
+# Every signal net with two terminals or more and no wire. A large change is
+# routed in windows, sessions of their own from south to north, each taking
+# the nets whose guides are centred in its band of the die, so that the
+# router's memory stays bounded. A window does not see the nets left for a
+# later one, and the later one sees its wires.
+set window [expr {[info exists ::env(ECO_WINDOW)] ? $::env(ECO_WINDOW) : 1}]
+set windows [expr {[info exists ::env(ECO_WINDOWS)] ? $::env(ECO_WINDOWS) : 1}]
+set band [expr {double([$die dy]) / $windows}]
+set routed {}
+set held {}
+set later {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] ne "NULL" || $terms < 2} {
+    lappend held $net
+    continue
+  }
+  set box [guide_box $net]
+  if {![llength $box]} {
+    error "ECO route: [$net getName] has no guides"
+  }
+  set centre [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 - [$die yMin]}]
+  if {min($windows, int($centre / $band) + 1) == $window} {
+    lappend routed $net
+  } else {
+    lappend later $net
+  }
+}
+set names [lmap net $routed {$net getName}]
+puts "ECO route: window $window of $windows, [llength $routed] nets to route,\
+  [llength $later] left to other windows, [llength $held] held"
+if {![llength $routed]} {
+  close [open $report_dir/${eco_out}_released.txt w]
+  odb::write_db $design_db $build/$eco_out.odb
+  return
+}
+
+# REGION
+# The gcells of the routed nets' guides and one around them. The guides come
+# from an incremental global route, which saw every other wire. The router
+# works from M2 up and meets the cells' M1 only at the pins of the routed
+# nets, so cells and M1 shapes are kept only around those pins.
+array set active {}
+array set pins {}
+foreach net $routed {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    mark active [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+  }
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    mark active [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+    mark pins [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+  }
+}
+summed active region
+summed pins pin_region
+puts "ECO route: [array size active] of [expr {$columns * $rows}] gcells in the region,\
+  [array size pins] near pins"
+
+# WIRE SHAPES
+# The path iterator leaves out patches, which are read from the raw wire:
+# a patch entry holds its four offsets from the point before it.
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+
+proc rect_offsets {wire index_name} {
+  upvar $index_name index
+  while {([$wire getOpcode $index] & 0x1f) != 14} {
+    incr index
+  }
+  set offsets [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}]
+  incr index 4
+  return $offsets
+}
+
+proc wire_shapes {wire} {
+  global path_itr wire_path path_shape decoder
+  set shapes {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set index 0
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [rect_offsets $wire index] dx1 dy1 dx2 dy2
+      lappend shapes [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+        [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $shapes
+}
+
+# SCRATCH
+# Held wires and ports in the region become obstructions, then every net but
+# the routed ones goes, and every cell away from their pins, spares and kept
+# nets included. A held net whose guides keep two gcells clear of the region
+# is not read.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set top [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set low {}
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {[$layer getType] eq "CUT"} {
+    set below [$layer getLowerLayer]
+    set level [expr {$below eq "NULL" ? 0 : [$below getRoutingLevel]}]
+  }
+  if {$level < $bottom} {
+    dict set low $layer 1
+  }
+}
+set reach [expr {2 * $pitch_x}]
+set obstructions 0
+foreach net $held {
+  set wire [$net getWire]
+  set box [guide_box $net]
+  if {$wire ne "NULL" && [llength $box]} {
+    lassign $box x1 y1 x2 y2
+    if {![touches region [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
+          [expr {$y2 + $reach}]]} {
+      set wire NULL
+    }
+  }
+  if {$wire ne "NULL"} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x1 y1 x2 y2
+      if {[touches [expr {[dict exists $low $layer] ? "pin_region" : "region"}] $x1 $y1 $x2 $y2]} {
+        set owner([[odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2] getId]) [$net getName]
+        incr obstructions
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr obstructions
+      }
+    }
+  }
+  odb::dbNet_destroy $net
+}
+foreach net $later {
+  odb::dbNet_destroy $net
+}
+set deleted 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![touches pin_region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    odb::dbInst_destroy $inst
+    incr deleted
+  }
+}
+
+# A wall one gcell thick around the region blocks every routing layer, so the
+# router cannot leave the region for the space where nothing was kept.
+array set wall {}
+foreach gcell [array names active] {
+  lassign [split $gcell ,] i j
+  for {set x [expr {max(0, $i - 1)}]} {$x <= min($columns - 1, $i + 1)} {incr x} {
+    for {set y [expr {max(0, $j - 1)}]} {$y <= min($rows - 1, $j + 1)} {incr y} {
+      if {![info exists active($x,$y)]} {
+        set wall($x,$y) 1
+      }
+    }
+  }
+}
+set routing_layers {}
+for {set level $bottom} {$level <= $top} {incr level} {
+  lappend routing_layers [$tech findRoutingLayer $level]
+}
+set blocks 0
+for {set j 0} {$j < $rows} {incr j} {
+  set run -1
+  for {set i 0} {$i <= $columns} {incr i} {
+    set closed [info exists wall($i,$j)]
+    if {$closed && $run < 0} {
+      set run $i
+    } elseif {!$closed && $run >= 0} {
+      foreach layer $routing_layers {
+        odb::dbObstruction_create $block $layer [lindex $xs $run] [lindex $ys $j] \
+          [lindex $xs $i] [lindex $ys [expr {$j + 1}]]
+        incr blocks
+      }
+      set run -1
+    }
+  }
+}
+puts "ECO route: $obstructions held shapes and $blocks blocks, $deleted cells deleted"
+set prepared [clock seconds]
+
+# ROUTING
+set_thread_count $threads
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+set routed_at [clock seconds]
+puts "ECO route: [detailed_route_num_drvs] violations after detailed routing"
+puts [format "ECO route: scratch built in %d s, detailed routing %d s" \
+  [expr {$prepared - $start}] [expr {$routed_at - $prepared}]]
+
+# VIOLATIONS LEFT
+# A violation against a held wire means that a new pin or route cannot be
+# reached beside it. Unless this is the last pass, the routed nets in a
+# violation stay unrouted and the held nets in it are released, so that a
+# further pass routes them together.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+set offenders {}
+set released {}
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  foreach marker [$category getAllMarkers] {
+    foreach source [$marker getSources] {
+      set type [odb::dbObject_getTypeName $source]
+      if {$type eq "dbNet"} {
+        dict set offenders [[odb::dbNet_getNet $block [odb::dbObject_getId $source]] getName] 1
+      } elseif {$type eq "dbObstruction" && [info exists owner([odb::dbObject_getId $source])]} {
+        dict set released $owner([odb::dbObject_getId $source]) 1
+      }
+    }
+  }
+}
+if {$pass >= $passes || ![dict size $offenders]} {
+  set offenders {}
+  set released {}
+}
+set channel [open $report_dir/${eco_out}_released.txt w]
+foreach name [dict keys $released] {
+  puts $channel $name
+}
+close $channel
+
+# COPY INTO THE DESIGN
+proc copy_wire {source target} {
+  global design_block design_tech
+  set wire [odb::dbWire_create $target]
+  set encoder [odb::dbWireEncoder]
+  set reader [odb::dbWireDecoder]
+  $encoder begin $wire
+  $reader begin [$source getWire]
+  set index 0
+  array set junction {}
+  while {[set op [$reader next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op {
+      0 - 1 {
+        set layer [$design_tech findLayer [[$reader getLayer] getName]]
+        set type [$reader getWireType]
+        set path [expr {$op == 0 ? [list $layer] : [list $junction([$reader getJunctionValue])]}]
+        if {[$reader peek] == $odb::dbWireDecoder_RULE} {
+          $reader next
+          set ndr [$design_block findNonDefaultRule [[[$reader getRule] getNonDefaultRule] getName]]
+          $encoder newPath {*}$path $type [$ndr getLayerRule $layer]
+        } else {
+          $encoder newPath {*}$path $type
+        }
+      }
+      4 {
+        lassign [$reader getPoint] x y
+        set junction([$reader getJunctionId]) [$encoder addPoint $x $y]
+      }
+      5 {
+        lassign [$reader getPoint_ext] x y ext
+        set junction([$reader getJunctionId]) [$encoder addPoint $x $y $ext]
+      }
+      6 {
+        set via [$design_block findVia [[$reader getVia] getName]]
+        set junction([$reader getJunctionId]) [$encoder addVia $via]
+      }
+      7 {
+        set via [$design_tech findVia [[$reader getTechVia] getName]]
+        set junction([$reader getJunctionId]) [$encoder addTechVia $via]
+      }
+      8 {
+        $encoder addRect {*}[rect_offsets [$source getWire] index]
+      }
+      9 {
+        set iterm [$reader getITerm]
+        $encoder addITerm [[$design_block findInst [[$iterm getInst] getName]] findITerm \
+          [[$iterm getMTerm] getName]]
+      }
+      10 {
+        $encoder addBTerm [$design_block findBTerm [[$reader getBTerm] getName]]
+      }
+      default {
+        error "ECO route: wire entry $op of [$source getName] cannot be copied"
+      }
+    }
+  }
+  $encoder end
+}
+
+# The copy must equal the scratch wire entry by entry.
+proc same_wire {a b} {
+  if {[$a length] != [$b length]} {
+    return 0
+  }
+  for {set k 0} {$k < [$a length]} {incr k} {
+    if {[$a getOpcode $k] != [$b getOpcode $k] || [$a getData $k] != [$b getData $k]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach name [dict keys $released] {
+  odb::dbWire_destroy [[$design_block findNet $name] getWire]
+}
+foreach name $names {
+  if {[dict exists $offenders $name]} {
+    continue
+  }
+  set source [$block findNet $name]
+  set target [$design_block findNet $name]
+  if {[$source getWire] eq "NULL"} {
+    error "ECO route: $name has no wire"
+  }
+  copy_wire $source $target
+  if {![same_wire [$source getWire] [$target getWire]]} {
+    error "ECO route: the copy of $name differs from its route"
+  }
+}
+odb::write_db $design_db $build/$eco_out.odb
+puts "ECO route: [expr {[llength $names] - [dict size $offenders]}] nets copied into $eco_out,\
+  [dict size $offenders] left and [dict size $released] released for another pass,\
+  [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,218 @@
+source flow/settings.tcl
+source flow/library.tcl
+
+# Run once on the database before the ECO (CHECK_STEP=before), which only
+# records its rule violations, and then on the one after it, which compares.
+set step $::env(CHECK_STEP)
+set work $::env(CHECK_WORK)
+set band_height 20.0
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $::env(THREADS)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# RULE VIOLATIONS
+# The router's checker runs over the whole die in bands, since one run over
+# all of it needs more memory than the machine can spare. A violation that
+# lies across two bands is reported by both and counted once.
+proc read_violations {file} {
+  set found {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x1 y1 x2 y2 layer]} {
+      dict set found [list $type $layer $x1 $y1 $x2 $y2] $sources
+    }
+  }
+  close $channel
+  return $found
+}
+
+set die [$block getDieArea]
+set violations {}
+set band [expr {round($band_height * $dbu)}]
+for {set y [$die yMin]} {$y < [$die yMax]} {incr y $band} {
+  set top [expr {min($y + $band, [$die yMax])}]
+  set file $work/${step}_band_$y.rpt
+  drt::check_drc -box [list [$die xMin] $y [$die xMax] $top] -output_file $file
+  set violations [dict merge $violations [read_violations $file]]
+}
+set channel [open $work/${step}_violations.txt w]
+dict for {key sources} $violations {
+  puts $channel [list {*}$key $sources]
+}
+close $channel
+puts "eco-route: [dict size $violations] rule violations on [file tail $::env(CHECK_SOURCE)]"
+if {$step eq "before"} {
+  return
+}
+
+# THE DESIGN BEFORE
+set before_db [odb::dbDatabase_create]
+odb::read_db $before_db $::env(CHECK_BEFORE)
+set before_block [[$before_db getChip] getBlock]
+set snapshot [eco_snapshot $before_block]
+set touched [lmap net [eco_touched_nets $block $snapshot] {$net getName}]
+# The router releases a held net whose wire blocked a changed pin or route,
+# and lists it, so such a net may change as well.
+set released {}
+set channel [open $::env(CHECK_RELEASED)]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name ne "" && $name ni $touched} {
+    lappend released $name
+  }
+}
+close $channel
+set expected {}
+foreach name [concat $touched $released] {
+  dict set expected $name 1
+}
+set faults {}
+
+# WIRES
+# Every net that the ECO did not touch keeps its wire entry by entry, and
+# every net it touched has one.
+proc same_wire {a b} {
+  if {$a eq "NULL" || $b eq "NULL"} {
+    return [expr {$a eq $b}]
+  }
+  if {[$a length] != [$b length]} {
+    return 0
+  }
+  for {set k 0} {$k < [$a length]} {incr k} {
+    if {[$a getOpcode $k] != [$b getOpcode $k] || [$a getData $k] != [$b getData $k]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set kept 0
+set moved {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $expected $name]} {
+    continue
+  }
+  set old [$before_block findNet $name]
+  if {$old eq "NULL" || ![same_wire [$net getWire] [$old getWire]]} {
+    lappend moved $name
+  } else {
+    incr kept
+  }
+}
+set length 0
+set unrouted {}
+foreach name [concat $touched $released] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    lappend unrouted $name
+  } else {
+    incr length [$wire getLength]
+  }
+}
+if {[llength $moved]} {
+  lappend faults "[llength $moved] nets that the ECO did not touch have other wires, first: [lrange $moved 0 4]"
+}
+if {[llength $unrouted]} {
+  lappend faults "[llength $unrouted] touched nets have no wire, first: [lrange $unrouted 0 4]"
+}
+
+# FILL
+# Fill is compared by master and place, since its names follow the order in
+# which each row is filled.
+proc fill_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set fill_before {}
+foreach inst [$before_block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict incr fill_before [fill_key $inst]
+  }
+}
+set fill_same 0
+set fill_new 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set key [fill_key $inst]
+  if {[dict exists $fill_before $key] && [dict get $fill_before $key] > 0} {
+    dict incr fill_before $key -1
+    incr fill_same
+  } else {
+    incr fill_new
+  }
+}
+set fill_gone 0
+foreach count [dict values $fill_before] {
+  incr fill_gone $count
+}
+if {[catch {check_placement -verbose} message]} {
+  lappend faults "placement: $message"
+}
+
+# VIOLATIONS BEFORE AND AFTER
+set earlier {}
+set channel [open $work/before_violations.txt]
+while {[gets $channel line] >= 0} {
+  dict set earlier [lrange $line 0 5] [lindex $line 6]
+}
+close $channel
+set added 0
+set on_touched 0
+foreach key [dict keys $violations] {
+  if {![dict exists $earlier $key]} {
+    incr added
+  }
+  foreach source [dict get $violations $key] {
+    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $expected [string map {\\ {}} $name]]} {
+      incr on_touched
+      break
+    }
+  }
+}
+set removed 0
+foreach key [dict keys $earlier] {
+  if {![dict exists $violations $key]} {
+    incr removed
+  }
+}
+if {[dict size $violations] > [dict size $earlier]} {
+  lappend faults "[dict size $violations] rule violations after the ECO against [dict size $earlier] before"
+}
+if {$on_touched} {
+  lappend faults "$on_touched rule violations on rerouted nets"
+}
+
+# REPORT
+set report [open $::env(CHECK_REPORT) w]
+puts $report "nets_rerouted [llength $touched]"
+puts $report "nets_released [llength $released]"
+puts $report [format "rerouted_length_um %.1f" [expr {double($length) / $dbu}]]
+puts $report "nets_kept $kept"
+puts $report "nets_changed_untouched [llength $moved]"
+puts $report "fill_kept $fill_same"
+puts $report "fill_removed $fill_gone"
+puts $report "fill_added $fill_new"
+puts $report "violations_before [dict size $earlier]"
+puts $report "violations_after [dict size $violations]"
+puts $report "violations_new $added"
+puts $report "violations_gone $removed"
+puts $report "violations_on_rerouted $on_touched"
+close $report
+puts "eco-route: [llength $touched] nets rerouted and [llength $released] released, $kept kept their wires,\
+  [llength $moved] others changed"
+puts "eco-route: fill $fill_same kept, $fill_gone removed, $fill_new added"
+puts "eco-route: violations [dict size $earlier] before, [dict size $violations] after,\
+  $added new, $removed gone, $on_touched on rerouted nets"
+if {[llength $faults]} {
+  puts "CHECK FAIL eco-route: [join $faults {; }]"
+  exit 1
+}
+puts "CHECK PASS eco-route"
