@@ -242,7 +242,13 @@ foreach net $held {
     foreach shape [wire_shapes $wire] {
       lassign $shape layer x1 y1 x2 y2
       if {[touches [expr {[dict exists $low $layer] ? "pin_region" : "region"}] $x1 $y1 $x2 $y2]} {
-        set owner([[odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2] getId]) [$net getName]
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        lassign [gcell_range $x1 $y1 $x2 $y2] i1 j1 i2 j2
+        for {set i $i1} {$i <= $i2} {incr i} {
+          for {set j $j1} {$j <= $j2} {incr j} {
+            lappend owners($i,$j) [list [$layer getName] $x1 $y1 $x2 $y2 [$net getName]]
+          }
+        }
         incr obstructions
       }
     }
@@ -324,19 +330,42 @@ set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
 set offenders {}
 set released {}
-set category [$block findMarkerCategory DRC]
-if {$category ne "NULL"} {
-  foreach marker [$category getAllMarkers] {
-    foreach source [$marker getSources] {
-      set type [odb::dbObject_getTypeName $source]
-      if {$type eq "dbNet"} {
-        dict set offenders [[odb::dbNet_getNet $block [odb::dbObject_getId $source]] getName] 1
-      } elseif {$type eq "dbObstruction" && [info exists owner([odb::dbObject_getId $source])]} {
-        dict set released $owner([odb::dbObject_getId $source]) 1
+set dbu [$block getDbUnitsPerMicron]
+set report [open $report_dir/${eco_out}_drc.rpt a+]
+seek $report 0
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    continue
+  }
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+          -> x1 y1 x2 y2 layer]} {
+    continue
+  }
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach source $sources {
+    if {[regexp {^net:(.*)$} $source -> name]} {
+      dict set offenders [string map {\\ {}} $name] 1
+    }
+  }
+  if {[string first obstruction: $sources] < 0} {
+    continue
+  }
+  lassign [gcell_range $x1 $y1 $x2 $y2] i1 j1 i2 j2
+  for {set i $i1} {$i <= $i2} {incr i} {
+    for {set j $j1} {$j <= $j2} {incr j} {
+      if {![info exists owners($i,$j)]} {
+        continue
+      }
+      foreach shape $owners($i,$j) {
+        lassign $shape name a1 b1 a2 b2 net
+        if {$name eq $layer && $a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
+          dict set released $net 1
+        }
       }
     }
   }
 }
+close $report
 if {$pass >= $passes || ![dict size $offenders]} {
   set offenders {}
   set released {}
