@@ -117,12 +117,16 @@ foreach net [$block getNets] {
   }
 }
 set names [lmap net $routed {$net getName}]
+set routing {}
+foreach name $names {
+  dict set routing $name 1
+}
 puts "ECO route: window $window of $windows, [llength $routed] nets to route,\
   [llength $later] left to other windows, [llength $held] held"
 if {![llength $routed]} {
   close [open $report_dir/${eco_out}_released.txt w]
   odb::write_db $design_db $build/$eco_out.odb
-  return
+  exit
 }
 
 # REGION
@@ -342,9 +346,9 @@ while {[gets $report line] >= 0} {
     continue
   }
   lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
-  foreach source $sources {
-    if {[regexp {^net:(.*)$} $source -> name]} {
-      dict set offenders [string map {\\ {}} $name] 1
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routing $name]} {
+      dict set offenders $name 1
     }
   }
   if {[string first obstruction: $sources] < 0} {

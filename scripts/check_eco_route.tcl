@@ -33,23 +33,27 @@ proc read_violations {file} {
   return $found
 }
 
+# CHECK_RULES=0 leaves the rules out, for a quick look at wires and fill.
+set rules [expr {![info exists ::env(CHECK_RULES)] || $::env(CHECK_RULES)}]
 set die [$block getDieArea]
 set violations {}
 set band [expr {round($band_height * $dbu)}]
-for {set y [$die yMin]} {$y < [$die yMax]} {incr y $band} {
+for {set y [$die yMin]} {$rules && $y < [$die yMax]} {incr y $band} {
   set top [expr {min($y + $band, [$die yMax])}]
   set file $work/${step}_band_$y.rpt
   drt::check_drc -box [list [$die xMin] $y [$die xMax] $top] -output_file $file
   set violations [dict merge $violations [read_violations $file]]
 }
-set channel [open $work/${step}_violations.txt w]
-dict for {key sources} $violations {
-  puts $channel [list {*}$key $sources]
+if {$rules} {
+  set channel [open $work/${step}_violations.txt w]
+  dict for {key sources} $violations {
+    puts $channel [list {*}$key $sources]
+  }
+  close $channel
+  puts "eco-route: [dict size $violations] rule violations on [file tail $::env(CHECK_SOURCE)]"
 }
-close $channel
-puts "eco-route: [dict size $violations] rule violations on [file tail $::env(CHECK_SOURCE)]"
 if {$step eq "before"} {
-  return
+  exit
 }
 
 # THE DESIGN BEFORE
@@ -159,35 +163,39 @@ if {[catch {check_placement -verbose} message]} {
 
 # VIOLATIONS BEFORE AND AFTER
 set earlier {}
-set channel [open $work/before_violations.txt]
-while {[gets $channel line] >= 0} {
-  dict set earlier [lrange $line 0 5] [lindex $line 6]
-}
-close $channel
 set added 0
+set removed 0
 set on_touched 0
-foreach key [dict keys $violations] {
-  if {![dict exists $earlier $key]} {
-    incr added
+if {$rules} {
+  set channel [open $work/before_violations.txt]
+  while {[gets $channel line] >= 0} {
+    dict set earlier [lrange $line 0 5] [lindex $line 6]
   }
-  foreach source [dict get $violations $key] {
-    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $expected [string map {\\ {}} $name]]} {
-      incr on_touched
-      break
+  close $channel
+  foreach key [dict keys $violations] {
+    if {![dict exists $earlier $key]} {
+      incr added
+    }
+    foreach source [regexp -all -inline {\S+} [dict get $violations $key]] {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $expected $name]} {
+        incr on_touched
+        break
+      }
     }
   }
-}
-set removed 0
-foreach key [dict keys $earlier] {
-  if {![dict exists $violations $key]} {
-    incr removed
+  foreach key [dict keys $earlier] {
+    if {![dict exists $violations $key]} {
+      incr removed
+    }
   }
-}
-if {[dict size $violations] > [dict size $earlier]} {
-  lappend faults "[dict size $violations] rule violations after the ECO against [dict size $earlier] before"
-}
-if {$on_touched} {
-  lappend faults "$on_touched rule violations on rerouted nets"
+  if {[dict size $violations] > [dict size $earlier]} {
+    lappend faults "[dict size $violations] rule violations after the ECO against [dict size $earlier] before"
+  }
+  if {$on_touched} {
+    lappend faults "$on_touched rule violations on rerouted nets"
+  }
+} else {
+  lappend faults "rule violations not checked"
 }
 
 # REPORT

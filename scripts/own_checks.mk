@@ -121,9 +121,14 @@ check-reset-gates-final:
 # Wires, fill and rule violations of the routed database before the ECO
 # against the one after it. The violations of each come from a session of
 # its own, since the router's checker works on the loaded design only.
+# CHECK_RULES=0 compares wires and fill alone, and fails for the rules.
 ECO_BEFORE ?= $(BUILD)/5_2_route.odb
 ECO_AFTER  ?= $(BUILD)/5_3_eco.odb
 ECO_RELEASED ?= $(BUILD)/reports/5_3_eco_released.txt
+
+# Each session checks the rules of the whole die, which takes longer than
+# the other checks.
+check-eco-route: OWN_TIMEOUT = 3600
 
 check-eco-route:
 	@mkdir -p $(OWN_DIR)/eco_route
@@ -133,14 +138,16 @@ check-eco-route:
 	done
 	@cp "$(ECO_BEFORE)" $(OWN_DIR)/eco_route/before.odb
 	@cp "$(ECO_AFTER)" $(OWN_DIR)/eco_route/after.odb
-	@CHECK_STEP=before CHECK_SOURCE=$(ECO_BEFORE) CHECK_DB=$(OWN_DIR)/eco_route/before.odb \
-	  CHECK_WORK=$(OWN_DIR)/eco_route timeout $(OWN_TIMEOUT) \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_eco_route.tcl \
-	  > $(OWN_DIR)/eco_route/before.log 2>&1 || \
-	  { tail $(OWN_DIR)/eco_route/before.log; echo "CHECK FAIL eco-route"; exit 1; }
+	@if [ "$(CHECK_RULES)" != 0 ]; then \
+	  CHECK_STEP=before CHECK_SOURCE=$(ECO_BEFORE) CHECK_DB=$(OWN_DIR)/eco_route/before.odb \
+	    CHECK_WORK=$(OWN_DIR)/eco_route timeout $(OWN_TIMEOUT) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_eco_route.tcl \
+	    > $(OWN_DIR)/eco_route/before.log 2>&1 || \
+	    { tail $(OWN_DIR)/eco_route/before.log; echo "CHECK FAIL eco-route"; exit 1; }; \
+	fi
 	$(call own_session,eco_route,scripts/check_eco_route.tcl,CHECK_STEP=after CHECK_SOURCE=$(ECO_AFTER) \
 	  CHECK_DB=$(OWN_DIR)/eco_route/after.odb CHECK_BEFORE=$(OWN_DIR)/eco_route/before.odb CHECK_WORK=$(OWN_DIR)/eco_route \
-	  CHECK_RELEASED=$(ECO_RELEASED))
+	  CHECK_RELEASED=$(ECO_RELEASED) CHECK_RULES=$(if $(CHECK_RULES),$(CHECK_RULES),1))
 
 # ALL OF THEM
 # Every check runs, whatever the ones before it gave. A check passes when make
