@@ -199,8 +199,8 @@ ECO_THREADS ?= 4
 ECO_WINDOWS ?= 3
 ECO_PASSES  ?= 3
 
-$(STAMPS)/timing_eco.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
+$(STAMPS)/timing_eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/reports/5_2_route_func_summary.txt FORCE
+	$(call stamp,$< $(BUILD)/reports/5_2_route_func.spef flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
 
 $(BUILD)/5_3_eco_repair.odb: private THREADS = $(ECO_THREADS)
 
@@ -227,6 +227,9 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.hash
 	  done; \
 	done; \
 	mv $(BUILD)/$$in.odb $@
+
+$(BUILD)/reports/5_2_route_%_summary.txt: $(BUILD)/5_2_route.odb $(STAMPS)/report.hash
+	STAGE=5_2_route MODE=$* $(call OPENROAD,5_2_route_$*,flow/report.tcl)
 
 $(BUILD)/reports/5_3_eco_%_summary.txt: $(BUILD)/5_3_eco.odb $(STAMPS)/report.hash
 	STAGE=5_3_eco MODE=$* $(call OPENROAD,5_3_eco_$*,flow/report.tcl)

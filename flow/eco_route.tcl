@@ -153,22 +153,11 @@ puts "ECO route: [array size active] of [expr {$columns * $rows}] gcells in the 
   [array size pins] near pins"
 
 # WIRE SHAPES
-# The path iterator leaves out patches, which are read from the raw wire:
-# a patch entry holds its four offsets from the point before it.
+# The path iterator leaves out patches, which are read from the raw wire.
 set path_itr [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set decoder [odb::dbWireDecoder]
-
-proc rect_offsets {wire index_name} {
-  upvar $index_name index
-  while {([$wire getOpcode $index] & 0x1f) != 14} {
-    incr index
-  }
-  set offsets [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}]
-  incr index 4
-  return $offsets
-}
 
 proc wire_shapes {wire} {
   global path_itr wire_path path_shape decoder

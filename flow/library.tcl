@@ -246,3 +246,57 @@ proc eco_touched_nets {block before} {
     set net
   }]
 }
+
+# A patch entry of a wire holds the offsets of its rectangle from the point
+# before it; the wire decoder does not return them.
+proc rect_offsets {wire index_name} {
+  upvar $index_name index
+  while {([$wire getOpcode $index] & 0x1f) != 14} {
+    incr index
+  }
+  set offsets [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}]
+  incr index 4
+  return $offsets
+}
+
+# The geometry of a wire, whatever the order of its entries: the centre-line
+# length on each layer, every via with its place, and every patch.
+proc wire_signature {wire} {
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set lengths {}
+  set vias {}
+  set patches {}
+  set index 0
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set last $point([$decoder getJunctionValue])
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set now [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        dict incr lengths $layer [expr {abs([lindex $now 0] - [lindex $last 0]) + abs([lindex $now 1] - [lindex $last 1])}]
+      }
+      set last $now
+      set point([$decoder getJunctionId]) $now
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend vias [list [$via getName] {*}$last]
+      set point([$decoder getJunctionId]) $last
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [rect_offsets $wire index] dx1 dy1 dx2 dy2
+      lassign $last x y
+      lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  $decoder -delete
+  return [list [lsort -stride 2 $lengths] [lsort $vias] [lsort $patches]]
+}

@@ -6,11 +6,11 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $report_dir/5_3_eco_before.spef
+# The extraction comes from the report session of the routed stage, which
+# does not save its database: extracting here would order every wire of the
+# block and drop the router's patches from the database this stage saves.
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_3_eco_before.spef
+  read_spef -corner $corner $report_dir/5_2_route_func.spef
 }
 read_mode func
 foreach corner {slow fast} {

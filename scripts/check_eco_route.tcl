@@ -79,23 +79,8 @@ foreach name [concat $touched $released] {
 set faults {}
 
 # WIRES
-# Every net that the ECO did not touch keeps its wire entry by entry, and
-# every net it touched has one.
-proc same_wire {a b} {
-  if {$a eq "NULL" || $b eq "NULL"} {
-    return [expr {$a eq $b}]
-  }
-  if {[$a length] != [$b length]} {
-    return 0
-  }
-  for {set k 0} {$k < [$a length]} {incr k} {
-    if {[$a getOpcode $k] != [$b getOpcode $k] || [$a getData $k] != [$b getData $k]} {
-      return 0
-    }
-  }
-  return 1
-}
-
+# Every net that the ECO did not touch keeps the geometry of its wire, and
+# every net it touched has a wire.
 set kept 0
 set moved {}
 foreach net [$block getNets] {
@@ -104,20 +89,16 @@ foreach net [$block getNets] {
     continue
   }
   set old [$before_block findNet $name]
-  if {$old eq "NULL" || ![same_wire [$net getWire] [$old getWire]]} {
+  if {$old eq "NULL" || [wire_signature [$net getWire]] ne [wire_signature [$old getWire]]} {
     lappend moved $name
   } else {
     incr kept
   }
 }
-set length 0
 set unrouted {}
 foreach name [concat $touched $released] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
     lappend unrouted $name
-  } else {
-    incr length [$wire getLength]
   }
 }
 if {[llength $moved]} {
@@ -202,7 +183,6 @@ if {$rules} {
 set report [open $::env(CHECK_REPORT) w]
 puts $report "nets_rerouted [llength $touched]"
 puts $report "nets_released [llength $released]"
-puts $report [format "rerouted_length_um %.1f" [expr {double($length) / $dbu}]]
 puts $report "nets_kept $kept"
 puts $report "nets_changed_untouched [llength $moved]"
 puts $report "fill_kept $fill_same"
