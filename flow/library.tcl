@@ -185,3 +185,122 @@ proc require_connected_supplies {{legal 1}} {
   }
   puts "every supply pin connected"
 }
+
+# ECO
+proc net_terminals {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+proc eco_snapshot {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [net_terminals $net]
+  }
+  return [dict create insts $insts nets $nets]
+}
+
+# Cells that are new, resized or moved since the snapshot, fill left out.
+proc eco_changed_insts {block before} {
+  set insts [dict get $before insts]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $insts $name] || [dict get $insts $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets that are new, changed their terminals, or reach a changed cell.
+proc eco_touched_nets {block before} {
+  set nets [dict get $before nets]
+  set touched {}
+  foreach inst [eco_changed_insts $block $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_terminals $net]} {
+      dict set touched $name $net
+    }
+  }
+  return [lmap net [dict values $touched] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}
+
+# A patch entry of a wire holds the offsets of its rectangle from the point
+# before it; the wire decoder does not return them.
+proc rect_offsets {wire index_name} {
+  upvar $index_name index
+  while {([$wire getOpcode $index] & 0x1f) != 14} {
+    incr index
+  }
+  set offsets [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}]
+  incr index 4
+  return $offsets
+}
+
+# The geometry of a wire, whatever the order of its entries: the centre-line
+# length on each layer, every via with its place, and every patch.
+proc wire_signature {wire} {
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set lengths {}
+  set vias {}
+  set patches {}
+  set index 0
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set last $point([$decoder getJunctionValue])
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set now [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        dict incr lengths $layer [expr {abs([lindex $now 0] - [lindex $last 0]) + abs([lindex $now 1] - [lindex $last 1])}]
+      }
+      set last $now
+      set point([$decoder getJunctionId]) $now
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend vias [list [$via getName] {*}$last]
+      set point([$decoder getJunctionId]) $last
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [rect_offsets $wire index] dx1 dy1 dx2 dy2
+      lassign $last x y
+      lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  $decoder -delete
+  return [list [lsort -stride 2 $lengths] [lsort $vias] [lsort $patches]]
+}
