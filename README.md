@@ -58,7 +58,7 @@ Open:
 - Hold cells are not yet in the hundreds: the clock tree is 472 ps deep at SS and its unshared part under 5% OCV costs hold cells on register paths.
 - Setup margin at SS is +7.0 ps on the snapshot; the RTL has not been changed for it.
 - The B stepping's metal ECO (`make b-eco`, eco/README.rst) rewires 4 spare cells and 11 nets on a routed A database, and on record 10's database the XOR below M1 against A, scan shift and four-state reset on the B netlist, and sign-off's `equiv`, `rtl` and `frozen` for `signoff/rcc_b.toml` pass; its nets are not rerouted in the make chain yet (a trial with the ECO reroute under development routed them clean in 4.6 minutes), so no B database has been through layout sign-off.
-- The timing ECO stage's reroute (under development), the hand-off views of both steppings and release 1.0.
+- The timing ECO stage's reroute (`flow/eco_route.tcl`: the touched nets routed alone in a walled copy, their wires copied back) is merged as far as it was developed, without a run record and outside the chain to GDS; the hand-off views of both steppings and release 1.0.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
