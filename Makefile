@@ -204,7 +204,7 @@ detail_route: $(BUILD)/5_2_route.odb
 # memory follows the region it routes (about 1.5 MB a gcell) and the nets of
 # a later pass are spread over the whole die. Every step runs at a fixed
 # thread count so that its result repeats.
-ECO_THREADS ?= 3
+ECO_THREADS ?= 12
 ECO_WINDOWS ?= 6
 ECO_PASSES  ?= 3
 
