@@ -471,3 +471,6 @@ clean-flow:
 include eco/rtl.mk
 include eco/bench.mk
 include eco/b.mk
+
+# The B stepping's sign-off runs its bench from the patched copy.
+signoff: $(B_BENCH_DIR)/patched
