@@ -249,6 +249,24 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 
      - none after the first pass (router, in a design without other wires)
      - 4 spare cells, no cell added or moved
+   * - routed pass with record 16's tree (record 20)
+     - 7d59ecc RTL, 5bdcf9a flow to global routing, cafedaa routing
+     - detailed routing, extracted
+     - -8.1
+     - -26.8
+     - 3.2
+     - 
+     - 0 after iteration 4 (15,572 after iteration 0, in 17 minutes)
+     - 68,127 cells, 57.2%
+   * - routed pass with record 16's tree (record 20)
+     - 7d59ecc RTL, 49cae70 ECO and finish
+     - timing ECO, finish, ``signoff run`` of ``rcc``
+     - 6.9
+     - 0
+     - 5.8
+     - 
+     - 0 (sign-off ``routing`` and ``drc``)
+     - 68,130 cells, 57.2%, SIGNOFF PASS after the pending rows went
 
 Records
 -------
@@ -272,6 +290,7 @@ Records
 - 17: the B stepping's nets rerouted by the timing ECO's loop in make, limited to the nets of the edit, and the B route check.
 - 18: a bench step that sends a result for every list ID while its list is free, open, closed, split and ended, which catches record 14's survivor 103 (mutants 29 of 30 and 19 of 20).
 - 19: pin access clips of record 15's global route to router iteration 0: the M2 end-of-line keep-outs between two pins of one cell come from the router's choice of access point and the 28 nm M2 pad of ``VIA12``, not from pin access options; a shorter V1 pad cut them by 40 to 67% on three clips.
+- 20: the routed pass with record 16's clock tree: the router at zero violations after 52 minutes, the timing ECO in the chain, and whole sign-off runs of both steppings.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 
@@ -287,7 +306,8 @@ Known weaknesses
 - Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
-- Idle power is over its target (record 07), and the skew over all sinks is over the project's own 60 ps bound.
-- Detailed routing has not finished on the full block (record 06).
+- The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone.
+- Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 20's, with the clock tree of record 16, against the 15% target. The rise was not analysed.
+- The B stepping's mutant draw on the patched RTL (record 20) leaves 8 (the scanner's upper-half pick term stuck at 0, the seed 2 survivor above), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation rotation stuck), and 99 (list 108's open-state term of its mark enable stuck at 1). 99 would need a close mark for a list that is not open. Why 26, 30 and 99 survive has not been analysed, and no bench step yet catches 8, 26, 30 or 99. The draw still passes the bars (26 of 30 and 18 of 20 against 85% and 70%).
 - ``check-idle-power`` builds its gate-level bench with behavioural models of the SDFH, DFFHQN and ICG cells, because the kit's models of those cells fail in Verilator. It counts one extra toggle on a net that is high at the start of a window, which overstates power slightly.
 - ``check-scan`` and ``check-reset-gates`` run on Icarus with the kit's RVT models standing in for the LVT and SLVT cells of the same function.

@@ -1,38 +1,38 @@
 # Snakefly-RCC
 
-Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 71,684 standard cells after global routing in the latest pass (record 13).
+Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 68,130 standard cells after routing and the timing ECO (record 20).
 
-<img src="runs/figures/final_a54acdd.png" width="180" alt="Routed block: signal wires on M2 to M7 over four macro columns in two back-to-back pairs, pins on the west and east edges, M9 straps">
-<img src="runs/figures/floorplan_a54acdd.png" height="360" alt="Floorplan: four macro columns with the logic channel between the second and third, standard cells around them, ports marked on the edge they use">
+<img src="runs/figures/floorplan_49cae70.png" height="360" alt="Floorplan: four macro columns with the logic channel between the second and third, standard cells around them, ports marked on the edge they use">
 
-Routed block, RTL of commit 96d370e on the flow of commit a54acdd (die 118.0 x 236.0 um, west and east the long edges). Left, the signal wires of M2 to M7 under the macros' outlines. Right, the floorplan of the same database from `make floorplan-image`: the macro columns (tag, acc, wlp, wlm with res), the logic channel, the standard cells without fill, and the ports by edge (ingress and responses west, crossbar requests and results east, clock and reset north, scan south).
+Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east the long edges), from `make floorplan-image`: the macro columns (tag, acc, wlp, wlm with res), the logic channel, the standard cells without fill, and the ports by edge (ingress and responses west, crossbar requests and results east, clock and reset north, scan south). The routed layout of the same database is runs/figures/final_49cae70.png.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/). Record 10 is the last pass with a finished route and a whole `signoff run`: the unit-gated RTL of commit 96d370e on the flow of commit a54acdd, with the router stopped after two iterations. Record 13, the same RTL on the flow of commit 37498ad, is the last pass with extracted timing: its router had finished one iteration when its session ended, and the snapshot after that iteration went through `signoff run --only slack,clocks,electrical` and the own checks, a preview, not sign-off. Record 15 is the latest pass, the RTL of commit 7d59ecc on the flow of commit b865531: it reached global routing and the router's iteration 0, and wrote no snapshot, so its figures are those of global routing. Figures that rest on the macro's typical-only timing and power view are estimates. The block is **not signed off**, and release 1.0 has not been made.
+Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The run was made on that build folder, not from a clean checkout, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
-| Target (specification) | Measured | Run, commit |
+| Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.7 ps at global routing with the list accept check in each list (worst path from a macro read port into the split unit's next gate; the `accept_id` paths now end at the split unit's pending gates, +14.4 ps); on record 13's snapshot (extracted) **-14.6 ps**, from `accept_id[0]_reg` into the list state gate enables, which the RTL change of record 14 takes off that path; +1.0 ps on record 10's finished route | records 15 and 13 |
-| Hold, 8 ps uncertainty, also at FF | +4.3 ps (func) and +0.7 ps (shift) at FF at global routing; on record 13's snapshot **-10.1 ps** at FF on one endpoint (`scan_in[13]` to an SI pin) in both modes | records 15 and 13 |
-| Scan shift clock 100 MHz | +443.1 ps setup at SS on the snapshot, hold as above | record 13, 37498ad |
-| L1 hit and allocate path keeps 60 ps for the B stepping | +447.0 ps through the kept L1 combine enable (`make check-l1-slack`, extracted) | record 10, a54acdd |
-| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 10 |
-| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist | record 10 |
-| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,896 cells in all after synthesis at `QUEUE_DEPTH` 8 (483 more than record 13 for the list accept check; about 9% over the estimate, nothing padded or cut); 71,123 standard cells after global routing, with 2,131 hold cells after the tree; the clock tree of record 16 takes the same placement to 1,705 hold cells | records 15 and 16 |
-| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), the largest core within the outline, starting at 52.2%; 60.1% after global routing | record 15 |
-| Spare cells 2 to 3% of standard-cell area, spread | 2.30%, every row point within 10.6 um of a cluster (`make check-spares`, snapshot) | record 13 |
-| SLVT at most 25% of cells | 3.27% (`make check-slvt`, snapshot) | record 13 |
-| Full scan, 16 chains | 10,552 scan flops (spares included) in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist checked on record 10's netlist (`make check-scan-final`) | records 13 and 10 |
-| Standard-cell idle power at most 15% of full load | 11.7% (2.599 of 22.132 mW, typical corner, extracted parasitics; `make check-idle-power`) | record 10 |
-| Clock slew within 60 ps (sign-off `clocks`) | passes at every corner on the snapshot (16 pins over in record 12) | record 13 |
-| Port registers near the mean clock arrival (30 ps) | 830 port registers within 25.8 ps at SS and 14.8 ps at FF; skew over all sinks **140.2 ps** at SS against the project's own 60 ps, registers alone 84.1 ps, a miss (`make check-clock`, snapshot of record 13); the clock tree of record 16 gives 111.7 ps over all sinks and 62.9 ps over registers with port registers within 25.6 ps (placement parasitics), the macro pins still early | records 13 and 16 |
-| Signal routing on M1 to M7 | M2 to M7; the router runs to convergence, and iteration 0 left 22,147 of its own violations after 2 h 8 min at 12 threads (21,733 in record 13); a schedule that goes from iteration 0 to the repair iterations ran at the pace of a whole pass and was dropped; record 10's route, stopped after two iterations, kept 2,129 | records 15 and 13 |
-| Static IR drop within 3% per rail | VDD 2.60%, VSS 2.06% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 12 |
-| DRC, LVS, antennas | on record 10's route: antennas clean; DRC 31 violations in 58 of 288 sampled windows, all at the router's signal vias; LVS 70 shorts among the router's violations | record 10 |
-| Standard-cell and macro power | 53.1 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 10 |
+| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +6.9 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); +8.1 ps was missing on the routed database before the timing ECO | record 20 |
+| Hold, 8 ps uncertainty, also at FF | +5.8 ps at FF in both modes (`l2_destination[5]_reg` into a macro write data pin) | record 20 |
+| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | record 20 |
+| L1 hit and allocate path keeps 60 ps for the B stepping | +451.4 ps through the kept L1 combine enable (`make check-l1-slack`) | record 20 |
+| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 20 |
+| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | record 20 |
+| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,130 standard cells after routing, 1,705 hold cells at the clock tree, 197 at global routing | record 20 |
+| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | record 20 |
+| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | record 20 |
+| SLVT at most 25% of cells | 3.50% (`make check-slvt`) | record 20 |
+| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | record 20 |
+| Standard-cell idle power at most 15% of full load | 14.3% (3.010 of 20.982 mW, typical corner, extracted parasitics; `make check-idle-power`), up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | record 20 |
+| Clock slew within 60 ps (sign-off `clocks`) | 31.8 ps worst at TT, 0 of 10,551 pins over | record 20 |
+| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.6 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks **124.5 ps** at SS against the project's own 60 ps, registers alone 83.7 ps, a miss | record 20 |
+| Signal routing on M1 to M7 | M2 to M7, 690 mm; the router reached 0 violations in its fifth iteration after 52 minutes on 12 threads (15,572 after iteration 0), and sign-off `routing` found 0 opens, shorts and rule violations | record 20 |
+| Static IR drop within 3% per rail | VDD 2.86%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 20 |
+| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,225 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | record 20 |
+| Standard-cell and macro power | 51.9 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 20 |
+| B stepping: each change at most 30 gates, spares only, metal only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop; 4 spares and 11 nets in all, 10 nets rerouted alone, no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8 and `goals` 7 of 7 for `rcc_b`); the layers below M1 XOR clean against A (`make b-xor`), and no new route violation (`make b-route-check`) | record 20 |
 
-signoff/pending names every check that misses or is not yet judged on a finished route (routing, DRC, LVS, slack, clocks, electrical) and the project's own miss (clock skew over all sinks).
+signoff/pending keeps the project's own miss (clock skew over all sinks).
 
 ## Status
 
@@ -42,25 +42,26 @@ Closed:
 
 - The Snakefly-RCC specification, interface note, integration notes and design review table (in doc/), with two Murphi protocol models (`make model`). Each review finding names the run that covers it, and those runs pass.
 - The whole RTL, with the three nets of the B stepping kept by name (L1 combine enable, the return stage's drop, `STATUS` bit 0) and the egress and response queues sharing one module.
-- A self-checking testbench with a reference model (ten runs, about 20 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines (591) and of branches (230), with one exclusion and its reason. Mutants caught on the RTL of commit 7d59ecc with the bench of record 18: 29 of 30 and 19 of 20 (default draw); on the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3). The survivors are listed in runs/.
-- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, balance buffers and a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the GDS and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
-- Clock slew within sign-off's 60 ps, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach): on record 13's snapshot sign-off's `clocks` (10 of 10) and `electrical` (19 of 19) pass, and spares are 2.30% with every row point within 10.6 um of a cluster.
-- Scan chains ordered by the clock tree: 2,672 hold cells after the tree against 7,823, and hold met at FF in both modes on the first routed snapshot (record 12).
+- A self-checking testbench with a reference model (ten runs, about 20 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
+- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
+- Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
+- The routed A stepping: `signoff run signoff/rcc.toml` gives SIGNOFF PASS on record 20's database, and signoff/pending has no `rcc` row.
+- Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
+- Scan chains ordered by the clock tree (records 12 and 16: 1,705 hold cells after the tree against 7,823 before the ordering).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
 - Idle power within its target on the unit-gated RTL.
-- The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 12 of 12 hand-drawn mutants of the patched RTL caught; eco/README.rst and eco/README-bench.rst).
-- Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (now counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
+- The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 12 of 12 hand-drawn mutants of the patched RTL caught; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
+- Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
 - CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement.
 
 Open:
 
-- Detailed routing has not finished on a pass since record 10. Iteration 0 takes about two hours on 8 to 9 effective cores and leaves 20,500 to 22,200 violations in every pass since (records 12, 13 and 15: 22,147 in 2 h 8 min), a third of them M2 end-of-line keep-outs between two pins of one cell. Less global-routing capacity on M3 moved violations to M5 and V4 without lowering the count, and going from iteration 0 straight to the repair iterations saved no time and loses the snapshots (record 15), so the router's own schedule is the default again. Routing, DRC and LVS are judged only on record 10's route. The count after iteration 0 has to fall at its cause, or the cells and wire the router handles have to shrink, before a routed database fits in a working day. Clips of record 15's global route (record 19) show that the pin access options do not help, and that the M2 end-of-line keep-outs between two pins of one cell come from the 28 nm M2 pad of the kit's V1 via: a V1 via with a shorter pad, as the router's default, cut them by 40 to 67% and all violations by 17 to 31% on three clips. Its legality against the DRC deck has not been checked and it is not in the flow.
-- Setup at SS was -14.6 ps on record 13's snapshot (`accept_id[0]_reg` into the list state gate enables) and hold at FF -10.1 ps on one scan input. The RTL of commit 7d59ecc takes the list table read off that path: at global routing of record 15 the worst path is +8.7 ps from a macro read port into the split unit's next gate, and the `accept_id` paths end at the split unit's pending gates (+14.4 ps), whose enables still use the return stage's read. Record 13 lost 16 ps from global routing to the extracted snapshot, so these margins are not yet enough without the timing ECO, which is now in the chain to GDS (the finish stage reads its database) but has not run on a pass of this RTL.
-- Skew over all sinks 140.2 ps at SS against the project's 60 ps on record 13's snapshot. The clock tree of record 16 (one buffer behind each gate in place of the tree builder's subtrees and delay buffers, a balance step of the measured 24 ps, gates that drive gates balanced first) gives 111.7 ps over all sinks and 62.9 ps over registers at placement parasitics, with the macro clock pins as the early sinks; balancing those pins as well cost 112 hold cells and brought the stock tree to 57.5 ps, but has not run on the new tree. The new tree is on main; on record 15's placement it went through global routing with 68,127 cells at 57.2% (71,123 at 60.1% on the old tree), setup +3.5 ps and hold +7.8 ps, and has not been routed.
-- Hold cells are not yet in the hundreds: 2,131 after the tree in record 15, 1,705 with the tree of record 16, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
-- The B stepping's metal ECO (`make b-eco`, eco/README.rst) rewires 4 spare cells and 11 nets on a routed A database, and on record 10's database the XOR below M1 against A, scan shift and four-state reset on the B netlist, and sign-off's `equiv`, `rtl` and `frozen` for `signoff/rcc_b.toml` pass; `make b-eco` now reroutes its 10 nets with the timing ECO's loop, limited to those nets (record 17), which has run on the main pass's global-routed database only, so no routed B database from make has been through layout sign-off or the route check on a routed A database.
-- The B stepping's hand-off views pass their check only from a routed B database, which so far is the trial copy of eco/README.rst. On the unrouted database that `make b-eco` wrote before record 17, the check failed on the 10 ECO nets, which had no wires and so no parasitics (integration notes, section Hand-off views). `make b-views` has not yet run on a database routed by make.
-- The timing ECO (`make eco`) is in the chain to GDS since commit 7d59ecc and has run only on record 10's database (record 11); its route check found 8 new violations on rerouted nets there. Release 1.0 has not been made.
+- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, macros 2.8 ps early on average), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
+- Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
+- The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the issue's margin for ECO rounds rests on that stage.
+- The B stepping is not yet signed off. Its first whole `signoff run signoff/rcc_b.toml` on record 20's B database passed 27 checks, and `power` and `ir` could not run because the configuration named the A bench's workload run; with that mended they pass alone (`--only power,ir`), and the whole run is being repeated. Its mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and survivors 8, 26, 30 and 99 have no better test yet (runs/, record 20).
+- Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
+- CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first buffer pass alone 10 minutes), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
@@ -70,11 +71,11 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on a clean checkout: the flow through global placement on 10 threads, `signoff run --early` on the placed database with the floorplan and scan check and the four-state reset simulation beside it, while `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks and `make sim-b` run beside the flow |
-| `make signoff` | both steppings to GDS with their views, a whole `signoff run` of `signoff/rcc.toml` and `signoff/rcc_b.toml`, `--release` for each run that passes, and the project's own checks on both; takes more than a working day while the router needs it |
+| `make signoff` | both steppings to GDS with their views, a whole `signoff run` of `signoff/rcc.toml` and `signoff/rcc_b.toml`, `--release` for each run that passes, and the project's own checks on both; about 2 h 40 min to the A stepping's GDS, then four sign-off runs of 45 to 75 minutes each, one at a time, since two runs and the own checks together ran this machine's 47 GB out of memory (record 20) |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
-| `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N with one pass over every worker first, and writes no snapshots itself; `ROUTE_SCHEDULE=repair` goes from iteration 0 to the repair iterations (no snapshots, no time saved in record 15). Iteration 0 took 2 h 8 min with jobs of 2 to 4 threads beside it (record 15). Give the router's threads as `ROUTE_THREADS`: `THREADS` on make's command line overrides it |
-| `make eco` | the timing ECO on the routed database (`build/rcc/5_3_eco.odb`), which the finish stage reads |
+| `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N with one pass over every worker first, and writes no snapshots itself; `ROUTE_SCHEDULE=repair` goes from iteration 0 to the repair iterations (no snapshots, no time saved in record 15). The router reached zero violations in 52 minutes in record 20. Give the router's threads as `ROUTE_THREADS`: `THREADS` on make's command line overrides it |
+| `make eco` | the timing ECO on the routed database (`build/rcc/5_3_eco.odb`) on `ECO_THREADS` threads (12), which the finish stage reads |
 | `make views` | the hand-off views in `build/rcc/views/` with a manifest: Liberty, SPEF and the SDC of both modes for each corner, the abstract LEF, netlist and GDS; `VIEWS_FROM` names another routed database's folder |
 | `make views-check`, `views-check-fault` | each view read back without the database: netlist, SPEF and SDC timed alone against the database's slack, the Liberty views, the LEF and GDS against the DEF; the fault target must see a cut SPEF and a swapped fast view fail |
 | `make b-views` | the same views and check for a routed B database (`B_VIEWS_FROM`) in `build/rcc_b/views/` |
