@@ -157,3 +157,47 @@ Layout picture and excerpts
 ---------------------------
 
 figures/floorplan_49cae70.png (the README's picture) and figures/final_49cae70.png are ``make floorplan-image`` and the finish stage's picture of this database. reports/routed_49cae70.txt holds the timing summaries and worst paths of the finished database, the global routing congestion, every router iteration and the sign-off run's layout and timing checks, written by scripts/report_excerpts.py.
+
+B stepping on the routed A database
+-----------------------------------
+
+``make b-gds b-synth`` ran the metal ECO on this database for the first time (``B_THREADS`` 3). The edit took 50 s and used 4 spare cells for the two changes (saturating add: ``spare_109_ao21x1``; sticky error flag: ``spare_114_sdfhx1``, ``spare_109_nor2x1``, ``spare_114_ao21x1``), with 11 nets touched, no cell added, moved or resized and the clock nets unchanged. Its 10 nets were routed alone in two passes of one window (6 min and 6 min 13 s). The window's router left 2 end-of-line keep-outs (M2 and M3) after the last pass and copied its nets anyway. Sign-off's ``routing`` found no violation on the B database, and the route check below found none new, so the two were not followed further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make b-xor``
+     - no polygon differs on any layer below M1 between the A and B GDS; ``b-xor-fault`` sees a cell moved by 54 nm in a scratch copy fail on 12 layers
+   * - ``make b-eco-fault``
+     - the ECO session stops on a cell moved in it
+   * - ``make b-route-check``
+     - fill unchanged (113,536 cells), 92 rule violations in the bands before and 92 after, 0 new and 0 on rerouted nets; its fault case fails as it should. Sign-off's ``routing`` counts 0 on the whole A route, and why the band check counts 92 was not looked into
+   * - ``make b-scan``, ``make b-reset``
+     - scan shift through every chain and the four-state reset pass on the B netlist
+   * - ``make b-timing``
+     - the edited nets have at least 73.6 ps of setup at SS (into the flag's flop) and 31.4 ps of hold at FF
+   * - ``make b-views``
+     - the B views are written and each reads back and times as the database does
+
+The first whole ``signoff run signoff/rcc_b.toml --record -j 4`` passed 27 checks, among them ``frozen`` (8 of 8: placement, base layers, clock tree, ports, pins, pin order, outline and V0 unchanged), ``goals`` (no cell added, resized or moved) and ``equiv`` against the B RTL as synthesized by ``make b-synth``. ``power`` and ``ir`` could not run::
+
+    ERROR power        0 of 1 items passed, 731 s
+            error run: power.workload is plusargs, or one of the bench's runs: test=workload,stepping=B, ...
+
+The configuration named the A bench's run (``test=workload``) as the workload, and the B bench names its runs with ``stepping=B``. With that mended (commit 4c87808), ``--only power,ir`` passed both (51.8 mW at TT on the B workload run, VDD 2.83% and VSS 2.61%). The same commit makes ``make signoff`` build the B bench's patched copy, which the first attempt of the run had found missing.
+
+The mutant draw of the B RTL catches 26 of 30 and 18 of 20 (bars 85% and 70%). The survivors are 12 and 104 as in the A draw, 8 (the scanner's pick), 26 and 30 (way candidates of the L1 allocation) and 99 (the open-state term of list 108's mark enable); the last four have no bench step that catches them yet (runs table, known weaknesses).
+
+The whole run repeated with the mended configuration (``-j 10``, 49 minutes) passed::
+
+    SIGNOFF PASS rcc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+What was not run
+----------------
+
+- ``make signoff`` itself, from a clean checkout, and the ``--release`` runs of both configurations. The runs above used the build folder of this pass, one command at a time, so release 1.0 is not made.
+- No trial separated the causes of the router's shorter time (the non-default-rule nets, the three points of utilization, the machine load).
+- The rise of idle power from 11.7% to 14.3% and the placement of the skew's extremes among the macro clock pins were not analysed.
+- The router's end-of-line keep-outs in the B route window, and the 92 violations that the band check counts on the A database, were not followed up.

@@ -267,6 +267,15 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 
      - 0 (sign-off ``routing`` and ``drc``)
      - 68,130 cells, 57.2%, SIGNOFF PASS after the pending rows went
+   * - B stepping on record 20's routed database (record 20)
+     - 49cae70 flow, 4c87808 sign-off configuration
+     - metal ECO, GDS, ``signoff run`` of ``rcc_b``
+     - 6.9
+     - 0
+     - 5.8
+     - 
+     - 0 (sign-off ``routing``, ``make b-route-check``)
+     - 4 spare cells, no cell added or moved, SIGNOFF PASS
 
 Records
 -------

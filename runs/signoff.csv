@@ -34,6 +34,7 @@ rcc_b,exceptions,6
 rcc_b,hold_slack_ns,0.00584
 rcc_b,max_delays_ns,0.5
 rcc_b,period_ns,1.111
+rcc_b,power_mw,51.7562
 rcc_b,setup_slack_ns,0.006935
 rcc_b,synth_cells,60738
 rcc_b,timed_endpoints,47474

@@ -8,7 +8,7 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The run was made on that build folder, not from a clean checkout, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The B stepping's metal ECO on that database gave **SIGNOFF PASS for `rcc_b`** (29 checks passed). Both runs were made on the build folder of that pass, one command at a time, not by `make signoff` from a clean checkout, and the `--release` runs were not made, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -30,7 +30,7 @@ Figures are from record 20 unless the last column says otherwise. Record 20 is t
 | Static IR drop within 3% per rail | VDD 2.86%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 20 |
 | DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,225 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | record 20 |
 | Standard-cell and macro power | 51.9 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 20 |
-| B stepping: each change at most 30 gates, spares only, metal only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop; 4 spares and 11 nets in all, 10 nets rerouted alone, no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8 and `goals` 7 of 7 for `rcc_b`); the layers below M1 XOR clean against A (`make b-xor`), and no new route violation (`make b-route-check`) | record 20 |
+| B stepping: each change at most 30 gates, spares only, metal only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop; 4 spares and 11 nets in all, 10 nets rerouted alone, no cell added, moved or resized, clock tree unchanged; **SIGNOFF PASS for `rcc_b`** (29 checks, `frozen` 8 of 8, `goals` 7 of 7, `equiv` against the B RTL); the layers below M1 XOR clean against A (`make b-xor`), no new route violation (`make b-route-check`), scan shift and four-state reset on the B netlist, and the B views check pass | record 20 |
 
 signoff/pending keeps the project's own miss (clock skew over all sinks).
 
@@ -46,6 +46,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
 - The routed A stepping: `signoff run signoff/rcc.toml` gives SIGNOFF PASS on record 20's database, and signoff/pending has no `rcc` row.
+- The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it.
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
 - Scan chains ordered by the clock tree (records 12 and 16: 1,705 hold cells after the tree against 7,823 before the ordering).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
@@ -59,7 +60,7 @@ Open:
 - Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, macros 2.8 ps early on average), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
 - Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the issue's margin for ECO rounds rests on that stage.
-- The B stepping is not yet signed off. Its first whole `signoff run signoff/rcc_b.toml` on record 20's B database passed 27 checks, and `power` and `ir` could not run because the configuration named the A bench's workload run; with that mended they pass alone (`--only power,ir`), and the whole run is being repeated. Its mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and survivors 8, 26, 30 and 99 have no better test yet (runs/, record 20).
+- The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
 - Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
 - CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first buffer pass alone 10 minutes), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
