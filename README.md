@@ -48,18 +48,18 @@ Closed:
 - The routed A stepping: `signoff run signoff/rcc.toml` gives SIGNOFF PASS on record 20's database, and signoff/pending has no `rcc` row.
 - The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it.
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
-- Scan chains ordered by the clock tree (records 12 and 16: 1,705 hold cells after the tree against 7,823 before the ordering).
+- Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
-- Idle power within its target on the unit-gated RTL.
+- Idle power within its target on the unit-gated RTL (14.3% of busy power on record 20's database, against 15%).
 - The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 12 of 12 hand-drawn mutants of the patched RTL caught; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
 - Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
 - CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement.
 
 Open:
 
-- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, macros 2.8 ps early on average), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
+- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, so macro clock pins set the extremes, though their mean is only 2.8 ps early), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
 - Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
-- The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the issue's margin for ECO rounds rests on that stage.
+- The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
 - The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
 - Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
 - CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first buffer pass alone 10 minutes), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
