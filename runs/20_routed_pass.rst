@@ -1,7 +1,7 @@
 Routed pass with the clock tree of record 16: router to zero, timing ECO, sign-off
 ===================================================================================
 
-This pass took the database of record 16's check of the merged main (RTL of commit 7d59ecc, stages through global routing from the flow of commit 5bdcf9a) through detailed routing, the timing ECO and the finish stage, and then through a whole ``signoff run`` of both steppings. The flow files of those stages are the same at commit cafedaa: ``make global_route`` on a copy of that build folder found every stage up to date. Detailed routing ran with ``make detail_route`` (12 threads, the router's own schedule, with two 2-thread placement probes beside it for 35 of its 54 minutes), and the rest with ``make -j3 final`` at the flow of commit 49cae70, which runs the timing ECO on 12 threads.
+This pass took the database of record 16's check of the merged main (RTL of commit 7d59ecc; synthesis through placement from record 15's run of the flow of commit b865531, the clock tree and global routing from the flow of commit 5bdcf9a) through detailed routing, the timing ECO and the finish stage, and then through a whole ``signoff run`` of both steppings. The flow files of those stages are the same at commit cafedaa: ``make global_route`` on a copy of that build folder found every stage up to date. Detailed routing ran with ``make detail_route`` (12 threads, the router's own schedule, with two 2-thread placement probes beside it for 35 of its 54 minutes), and the rest with ``make -j3 final`` at the flow of commit 49cae70, which runs the timing ECO on 12 threads.
 
 Detailed routing
 ----------------
@@ -193,6 +193,11 @@ The mutant draw of the B RTL catches 26 of 30 and 18 of 20 (bars 85% and 70%). T
 The whole run repeated with the mended configuration (``-j 10``, 49 minutes) passed::
 
     SIGNOFF PASS rcc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Global placement probe
+----------------------
+
+The two probes beside the router timed the global placement stage of CI (the database ``2_3_scan.odb`` of a CI run of commit cafedaa's parent, with the stage's own commands in a scratch script and no database saved) at 2 threads, to find what holds CI at 26 to 31 minutes. The whole stage took 1,004.7 s in that CI run at 10 threads, with other jobs beside it. In the probes, ``global_placement -timing_driven`` took 830.8 s and 1,037.1 s, the spares 12 to 16 s and the chain stitching 2 s. Time stamps on the placer's output of the second probe put the Nesterov iterations at about 1.5 s for every 10 (about 75 s in all), the first timing-driven round at about 11 minutes (the repair of slew and capacitance 25 s, then buffer removal and rebuffering over 55,000 pins 10.5 minutes), and the second at about 3 minutes. The placer's timing-driven repairs therefore take about 14 of the stage's 17 minutes, and they do not run faster with more threads. Any change to them moves the placement of the signed-off block, so none was made in this pass.
 
 What was not run
 ----------------

@@ -62,7 +62,7 @@ Open:
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
 - The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
 - Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
-- CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first buffer pass alone 10 minutes), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
+- CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
