@@ -197,7 +197,7 @@ The whole run repeated with the mended configuration (``-j 10``, 49 minutes) pas
 Global placement probe
 ----------------------
 
-The two probes beside the router timed the global placement stage of CI (the database ``2_3_scan.odb`` of the CI run of commit a1db647, with the stage's own commands in a scratch script and no database saved) at 2 threads, to find what holds CI at 26 to 31 minutes. The whole stage took 1,004.7 s in that CI run at 10 threads. In the probes, ``global_placement -timing_driven`` took 830.8 s and 1,037.1 s, the spares 12 to 16 s and the chain stitching 2 s. Time stamps on the placer's output of the second probe put the Nesterov iterations at about 1.5 s for every 10 (about 75 s in all), the first timing-driven round at about 11 minutes (the repair of slew and capacitance 25 s, then buffer removal and rebuffering over 55,000 pins 10.5 minutes), and the second at about 3 minutes. The placer's timing-driven repairs therefore take about 14 of the stage's 17 minutes, and they do not run faster with more threads. Any change to them moves the placement of the signed-off block, so none was made in this pass.
+The two probes beside the router timed the global placement stage of CI (the database ``2_3_scan.odb`` of the CI run of commit a1db647, with the stage's own commands in a scratch script and no database saved) at 2 threads, to find what holds CI at 26 to 31 minutes. The whole stage took 1,004.7 s in that CI run at 10 threads, with jobs of 4 and 6 threads beside it. In the probes, ``global_placement -timing_driven`` took 830.8 s and 1,037.1 s, the spares 12 to 16 s and the chain stitching 2 s. Time stamps on the placer's output of the second probe put the Nesterov iterations at about 1.5 s for every 10 (about 75 s in all), the first timing-driven round at about 11 minutes (the repair of slew and capacitance 25 s, then buffer removal and rebuffering over 55,000 pins 10.5 minutes), and the second at about 3 minutes. The placer's timing-driven repairs therefore take about 14 of the stage's 17 minutes, and they do not run faster with more threads. Any change to them moves the placement of the signed-off block, so none was made in this pass.
 
 What was not run
 ----------------
