@@ -62,7 +62,7 @@ Open:
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
 - The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
 - Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
-- CI takes 26 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
+- CI takes 25 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
@@ -88,4 +88,4 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 | `make check-accept-equiv` | the proof that the wait list of commit 7d59ecc, which checks a returned result against each list's own state, behaves as that of 31f1b13 beside the return stage (record 14); `ACCEPT_LIST` names another wait list to try |
 
-`build/` holds every generated file and is not committed. On this machine `.ci/run` took 26 min 53 s from a clean checkout with an empty HOME at commit a1db647, with jobs of 4 and 6 threads beside it: 7 passed, 0 failed. The flow through global placement took 24 minutes of that, and the checks beside it ended well before it. The aim of 20 minutes is not met; global placement alone takes most of it (record 14). An earlier run at commit 5bdcf9a, with the router's 12 threads beside it for its first minutes, passed in 30 min 58 s.
+`build/` holds every generated file and is not committed. On this machine `.ci/run` took 25 min 1 s from a clean checkout with an empty HOME at commit c96e6e2, with nothing else running: 7 passed, 0 failed. The later commits change documents only. The flow through global placement takes most of that time, and the aim of 20 minutes is not met (record 20 finds 14 of global placement's 17 minutes in the placer's timing-driven repairs). Earlier runs at commits a1db647 and 5bdcf9a, with other jobs beside them, passed in 26 min 53 s and 30 min 58 s.
