@@ -199,10 +199,14 @@ Global placement probe
 
 The two probes beside the router timed the global placement stage of CI (the database ``2_3_scan.odb`` of the CI run of commit a1db647, with the stage's own commands in a scratch script and no database saved) at 2 threads, to find what holds CI at 26 to 31 minutes. The whole stage took 1,004.7 s in that CI run at 10 threads, with jobs of 4 and 6 threads beside it. In the probes, ``global_placement -timing_driven`` took 830.8 s and 1,037.1 s, the spares 12 to 16 s and the chain stitching 2 s. Time stamps on the placer's output of the second probe put the Nesterov iterations at about 1.5 s for every 10 (about 75 s in all), the first timing-driven round at about 11 minutes (the repair of slew and capacitance 25 s, then buffer removal and rebuffering over 55,000 pins 10.5 minutes), and the second at about 3 minutes. The placer's timing-driven repairs therefore take about 14 of the stage's 17 minutes, and they do not run faster with more threads. Any change to them moves the placement of the signed-off block, so none was made in this pass.
 
+After the sign-off runs and a CI run on a clean clone of commit c96e6e2 (7 passed in 25 min 1 s), ``signoff run signoff/rcc.toml --release -j 12`` on the same database applied the release bars, and its record check compared the 22 figures with runs/signoff.csv. It passed in 26 minutes::
+
+    SIGNOFF PASS rcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 
-- ``make signoff`` itself, from a clean checkout, and the ``--release`` runs of both configurations. The runs above used the build folder of this pass, one command at a time, so release 1.0 is not made.
+- ``make signoff`` itself, from a clean checkout, and the ``--release`` run of ``rcc_b``. The runs above used the build folder of this pass, one command at a time, so release 1.0 is not made.
 - No trial separated the causes of the router's shorter time (the non-default-rule nets, the three points of utilization, the machine load).
 - The rise of idle power from 11.7% to 14.3% and the placement of the skew's extremes among the macro clock pins were not analysed.
 - The router's end-of-line keep-outs in the B route window, and the 92 violations that the band check counts on the A database, were not followed up.

@@ -8,7 +8,7 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The B stepping's metal ECO on that database gave **SIGNOFF PASS for `rcc_b`** (29 checks passed). Both runs were made on the build folder of that pass, one command at a time, not by `make signoff` from a clean checkout, and the `--release` runs were not made, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The B stepping's metal ECO on that database gave **SIGNOFF PASS for `rcc_b`** (29 checks passed). Both runs were made on the build folder of that pass, one command at a time, not by `make signoff` from a clean checkout. `--release` passed for `rcc` and was not run for `rcc_b`, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -61,7 +61,7 @@ Open:
 - Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
 - The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
-- Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout. On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
+- Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout, and the `--release` run of `rcc_b` has not been made (that of `rcc` passed on record 20's database). On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
 - CI takes 25 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
 
