@@ -296,13 +296,16 @@ final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final_func_summary.txt $(BUILD)/r
 # SIGN-OFF
 # Every result from a clean checkout: both steppings to GDS with their views,
 # a whole sign-off run of each, the release bars for each run that passes,
-# and the project's own checks on both. Every verdict is printed, and any one
+# and the project's own checks on both, which run beside the sign-off runs
+# (their log is printed at the end). Every verdict is printed, and any one
 # failing fails the target.
 SIGNOFF_JOBS ?= 6
 
 signoff: final views b-gds b-synth
 	@mkdir -p build
-	@status=0; \
+	@rm -f build/signoff_own.rc; status=0; \
+	{ $(MAKE) -k --no-print-directory check-reset own-checks views-check b-views b-checks b-timing > build/signoff_own.log 2>&1; \
+	  echo $$? > build/signoff_own.rc; } & \
 	for config in rcc rcc_b; do \
 	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$config.log; \
 	  if tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS'; then \
@@ -313,7 +316,9 @@ signoff: final views b-gds b-synth
 	    status=1; \
 	  fi; \
 	done; \
-	$(MAKE) -k --no-print-directory check-reset own-checks views-check b-views b-checks b-timing || status=1; \
+	wait; \
+	cat build/signoff_own.log; \
+	test "$$(cat build/signoff_own.rc 2>/dev/null)" = 0 || { echo "own checks failed (exit $$(cat build/signoff_own.rc 2>/dev/null || echo none))"; status=1; }; \
 	for config in rcc rcc_b; do tail -n 1 build/signoff_$$config.log; done; \
 	test $$status = 0
 
