@@ -276,6 +276,24 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 
      - 0 (sign-off ``routing``, ``make b-route-check``)
      - 4 spare cells, no cell added or moved, SIGNOFF PASS
+   * - clock trials 1 and 2 on record 20's placement (record 21)
+     - fa5dfca flow with runs/trials patches
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,042 and 1,889 hold cells, skew 64.6 and 66.4 ps at placement parasitics
+   * - clock trial 3 on record 20's placement (record 21)
+     - fa5dfca flow with runs/trials patches
+     - global routing
+     - 7.1
+     - 0
+     - -23.0 (shift), -11.8 (func)
+     - 0
+     - 
+     - 68,236 cells, 57.2%, skew 81.9 ps, a port register 32.0 ps from the mean
 
 Records
 -------
@@ -300,6 +318,7 @@ Records
 - 18: a bench step that sends a result for every list ID while its list is free, open, closed, split and ended, which catches record 14's survivor 103 (mutants 29 of 30 and 19 of 20).
 - 19: pin access clips of record 15's global route to router iteration 0: the M2 end-of-line keep-outs between two pins of one cell come from the router's choice of access point and the 28 nm M2 pad of ``VIA12``, not from pin access options; a shorter V1 pad cut them by 40 to 67% on three clips.
 - 20: the routed pass with record 16's clock tree: the router at zero violations after 52 minutes, the timing ECO in the chain, and whole sign-off runs of both steppings.
+- 21: clock tree trials on record 20's placement: gate buffers beside far bank gates, the macro clock pins balanced, an input capture offset and the tree builder's delay chain shortened; none taken into the flow.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 
@@ -315,7 +334,8 @@ Known weaknesses
 - Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
-- The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone.
+- The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone. Record 21 finds the late sinks behind bank gates placed far from their registers and the early ones at three macro clock pins. Its best trial reaches 81.9 ps at global routing but leaves a port register 32.0 ps from the mean and a hold miss of -23.0 ps, so it was not taken.
+- Record 21's third trial repaired hold at global routing to +12.0 ps in the stage's session, and the stage report, reading the database afresh, found -23.0 ps on input paths measured from ``now[5]_reg``, the port budgets' reference register in that report. The step was not explained further.
 - Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 20's, with the clock tree of record 16, against the 15% target. The rise was not analysed.
 - The B stepping's mutant draw on the patched RTL (record 20) leaves 8 (the scanner's upper-half pick term stuck at 0, the seed 2 survivor above), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation rotation stuck), and 99 (list 108's open-state term of its mark enable stuck at 1). 99 would need a close mark for a list that is not open. Why 26, 30 and 99 survive has not been analysed, and no bench step yet catches 8, 26, 30 or 99. The draw still passes the bars (26 of 30 and 18 of 20 against 85% and 70%).
 - ``check-idle-power`` builds its gate-level bench with behavioural models of the SDFH, DFFHQN and ICG cells, because the kit's models of those cells fail in Verilator. It counts one extra toggle on a net that is high at the start of a window, which overstates power slightly.
