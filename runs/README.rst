@@ -338,5 +338,6 @@ Known weaknesses
 - Record 21's third trial repaired hold at global routing to +12.0 ps in the stage's session, and the stage report, reading the database afresh, found -23.0 ps on input paths measured from ``now[5]_reg``, the port budgets' reference register in that report. The step was not explained further.
 - Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 20's, with the clock tree of record 16, against the 15% target. The rise was not analysed.
 - The B stepping's mutant draw on the patched RTL (record 20) leaves 8 (the scanner's upper-half pick term stuck at 0, the seed 2 survivor above), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation rotation stuck), and 99 (list 108's open-state term of its mark enable stuck at 1). 99 would need a close mark for a list that is not open. Why 26, 30 and 99 survive has not been analysed, and no bench step yet catches 8, 26, 30 or 99. The draw still passes the bars (26 of 30 and 18 of 20 against 85% and 70%).
+- ``make b-route-check`` counts 92 rule violations in its bands on record 20's A database, where the router ended with 0 and sign-off's ``routing`` counts 0. The router's checker (``drt::check_drc``) finds the same markers in boxes placed differently around them, and on the router's own output (``5_2_route.odb``) before the timing ECO, so they do not come from the band edges or the ECO. The probe near ``l2_open_time[4]`` gives one marker of each of metal spacing, end-of-line spacing and end-of-line keep-out on M4, with that net as the only source. Why the router's final count and its checker on the saved database differ was not found. The band check compares before and after, so it is not affected.
 - ``check-idle-power`` builds its gate-level bench with behavioural models of the SDFH, DFFHQN and ICG cells, because the kit's models of those cells fail in Verilator. It counts one extra toggle on a net that is high at the start of a window, which overstates power slightly.
 - ``check-scan`` and ``check-reset-gates`` run on Icarus with the kit's RVT models standing in for the LVT and SLVT cells of the same function.
