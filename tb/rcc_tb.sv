@@ -677,6 +677,82 @@ module rcc_tb;
     end
     wait_ingress();
     drain(3000);
+
+    rescan_stream();
+  endtask
+
+  // KEY BACK ONE CYCLE AFTER THE SCANNER'S MARK
+  // The scanner's mark reaches the entry state one edge after its age test, so a request W + 1
+  // cycles behind the first member still finds the entry OPEN at L1. Its expired match then marks a
+  // list that is already CLOSING, which must not raise a second close. Four keys of two members
+  // each fill one period of W + 1 cycles. Results come back after about 230 to 290 cycles, so the
+  // list IDs in use climb to the top of the pool and every ID takes its turn.
+  localparam int RESCAN_WINDOW  = 8;
+  localparam int RESCAN_PERIODS = 150;
+
+  task automatic rescan_stream();
+    bit [11:0] destination[4];
+    bit [47:0] address[4];
+    word_t words[4];
+    bit arrived[4][longint];
+    bit covered[128];
+    longint start;
+    longint opened;
+    int count;
+    string missing;
+
+    note($sformatf("S3: keys back one cycle after the scanner marked their lists, window %0d, every list ID", RESCAN_WINDOW));
+    set_window(RESCAN_WINDOW);
+    push_write(1, 64'hFFFF);
+    push_gap(20);
+    wait_ingress();
+    for (int k = 0; k < 4; k++) begin
+      destination[k] = {4'(k + 8), 8'(67 * k + 29)};
+      address[k] = key_address(destination[k], 32 * k + 11, 9000 + k);
+      words[k] = word_of(destination[k], address[k]);
+    end
+    start = cycle;
+    for (int phase = 0; phase < 2; phase++) begin
+      crossbar.latency_min = phase == 0 ? 230 : 260;
+      crossbar.latency_max = phase == 0 ? 250 : 290;
+      repeat (RESCAN_PERIODS) begin
+        for (int k = 0; k < 4; k++)
+          repeat (2)
+            push_request(4'h2, destination[k], address[k], add_operand());
+        push_gap(RESCAN_WINDOW + 1 - 8);
+      end
+      while (ingress_queue.size() > 16)
+        @(negedge clk);
+    end
+    wait_ingress();
+    crossbar.latency_min = 40;
+    crossbar.latency_max = 80;
+    drain(3000);
+
+    // Evidence: every list ID held a two-member list whose key came back at age W + 1 and not at W
+    foreach (model.requests[i])
+      if (model.requests[i].cycle > start)
+        for (int k = 0; k < 4; k++)
+          if (model.requests[i].word == words[k])
+            arrived[k][model.requests[i].cycle] = 1;
+    foreach (model.lists[i])
+      if (model.lists[i].members.size() == 2 && model.lists[i].members[0].cycle > start) begin
+        opened = model.lists[i].members[0].cycle;
+        for (int k = 0; k < 4; k++)
+          if (model.lists[i].word == words[k] && arrived[k].exists(opened + RESCAN_WINDOW + 1) &&
+              !arrived[k].exists(opened + RESCAN_WINDOW))
+            covered[model.lists[i].id] = 1;
+      end
+    count = 0;
+    missing = "";
+    for (int id = 0; id < 128; id++)
+      if (covered[id])
+        count++;
+      else
+        missing = {missing, $sformatf(" %0d", id)};
+    note($sformatf("S3: %0d of 128 list IDs had their key back one cycle after the scanner's mark", count));
+    if (count < 128)
+      fail($sformatf("S3: list IDs without a key back one cycle after the scanner's mark:%s", missing));
   endtask
 
   // EXPIRED MATCH IN ONE SET
@@ -945,6 +1021,9 @@ module rcc_tb;
     word_t pair_word;
     int claimed;
     int last;
+    int pairs;
+    longint pair_start;
+    bit [127:0] paired;
     await_open();
 
     note("R3: response channel low, one hot counter until the slot pool and the IDs run out");
@@ -1151,6 +1230,43 @@ module rcc_tb;
     crossbar.latency_min = 40;
     crossbar.latency_max = 80;
     drain(4000);
+
+    // The close-turn check counts only lists that cannot be single requests. In the B stepping a lone
+    // 4'h2 may be one, so the lists here have two members each. The IDs run out, and closes of every
+    // ID wait together while the pick pointer goes round. The lists take the sets in turn, so no set
+    // fills and no first member goes single.
+    note("R4: two-member lists closing behind single requests, crossbar credits in a quarter of the cycles, window 8");
+    set_window(8);
+    push_write(1, 64'hFFFF);
+    crossbar.grant_percent = 25;
+    crossbar.latency_min = 20;
+    crossbar.latency_max = 30;
+    pairs = 0;
+    pair_start = cycle;
+    for (int i = 0; i < 8000; i++) begin
+      while (ingress_queue.size() < 4)
+        if (random.chance((i / 300) % 2 == 0 ? 50 : 85)) begin
+          push_single(4'h0, 12'(random.next()), cold_address(8'hD1));
+        end else begin
+          destination = 12'(random.next());
+          address = key_address(destination, pairs % 128, 500000 + pairs);
+          repeat (2)
+            push_request(4'h2, destination, address, add_operand());
+          pairs++;
+        end
+      @(negedge clk);
+    end
+    crossbar.grant_percent = 100;
+    crossbar.latency_min = 40;
+    crossbar.latency_max = 80;
+    drain(4000);
+    paired = 0;
+    foreach (model.lists[i])
+      if (model.lists[i].members.size() == 2 && model.lists[i].members[0].cycle > pair_start)
+        paired[model.lists[i].id] = 1'b1;
+    note($sformatf("R4: %0d two-member lists, %0d of 128 list IDs among them", pairs, $countones(paired)));
+    if (paired != '1)
+      fail($sformatf("R4: list IDs without a two-member list: %h", ~paired));
   endtask
 
   // RESULTS FOR LISTS THAT WAIT FOR NONE
@@ -1847,6 +1963,44 @@ module rcc_tb;
     sweep_ids(SWEEP_ROUNDS, 2);
     drain(3000);
     check_sweep();
+
+    note("sweep: an allocation behind one, two or three lists of its set, from every start of the way rotation, window 32");
+    set_window(32);
+    push_write(1, 64'hFFFF);
+    for (int pattern = 0; pattern < 12; pattern++)
+      way_rotation(1 + pattern / 4, pattern);
+  endtask
+
+  // WAY ROTATION
+  // An allocation takes the first free way from one pointer common to all sets, starting after the
+  // way of the last allocation. The set takes one to three lists from the pointer on, lists in empty
+  // sets bring the pointer back to the first of them, and the next key of the set must then take the
+  // way after the last. A wrong way overwrites an open list, whose join then opens a list of its own and whose
+  // merged add carries another key's sum. Each pattern moves the pointer on by one way, so four
+  // patterns with the same count start once from every way. Every list has closed before a pattern
+  // starts, because a waiting close would steer the allocation away from its way.
+  task automatic way_rotation(int taken, int pattern);
+    bit [11:0] destination[4];
+    bit [47:0] address[4];
+    bit [11:0] filler;
+    int set;
+    set = (29 * pattern + 5) & 127;
+    for (int k = 0; k <= taken; k++) begin
+      destination[k] = {4'(k + 4), 8'(13 * pattern + 3 * k)};
+      address[k] = key_address(destination[k], set, 800000 + 8 * pattern + k);
+    end
+    for (int k = 0; k < taken; k++)
+      push_request(4'h2, destination[k], address[k], sweep_operand());
+    for (int k = 0; k < 2 * (4 - taken); k++) begin
+      if (k == 4 - taken)
+        push_request(4'h2, destination[taken], address[taken], sweep_operand());
+      filler = {4'(k + 8), 8'(11 * pattern + k)};
+      push_request(4'h2, filler, key_address(filler, (set + 16 * (k + 1)) & 127, 810000 + 8 * pattern + k), sweep_operand());
+    end
+    for (int k = 0; k <= taken; k++)
+      push_request(4'h2, destination[k], address[k], sweep_operand());
+    wait_ingress();
+    drain(3000);
   endtask
 
   // SCENARIO
