@@ -940,6 +940,44 @@ module rcc_tb;
     end
     wait_ingress();
     drain(2000);
+
+    note("an allocation behind one, two or three lists of its set, from every start of the way rotation, window 32");
+    set_window(32);
+    push_write(1, 64'hFFFF);
+    for (int pattern = 0; pattern < 12; pattern++)
+      way_rotation(1 + pattern / 4, pattern);
+  endtask
+
+  // WAY ROTATION
+  // An allocation takes the first free way from one pointer common to all sets, starting after the
+  // way of the last allocation. The set takes one to three lists from the pointer on, lists in empty
+  // sets bring the pointer back to the first of them, and the next key of the set must then take the
+  // way after the last. A wrong way overwrites an open list, whose join then opens a list of its own
+  // and whose merged add carries another key's sum. Each pattern moves the pointer on by one way, so
+  // four patterns with the same count start once from every way. Every list has closed before a
+  // pattern starts, because a waiting close would steer the allocation away from its way.
+  task automatic way_rotation(int taken, int pattern);
+    bit [11:0] destination[4];
+    bit [47:0] address[4];
+    bit [11:0] filler;
+    int set;
+    set = (29 * pattern + 5) & 127;
+    for (int k = 0; k <= taken; k++) begin
+      destination[k] = {4'(k + 4), 8'(13 * pattern + 3 * k)};
+      address[k] = key_address(destination[k], set, 800000 + 8 * pattern + k);
+    end
+    for (int k = 0; k < taken; k++)
+      push_request(4'h2, destination[k], address[k], add_operand());
+    for (int k = 0; k < 2 * (4 - taken); k++) begin
+      if (k == 4 - taken)
+        push_request(4'h2, destination[taken], address[taken], add_operand());
+      filler = {4'(k + 8), 8'(11 * pattern + k)};
+      push_request(4'h2, filler, key_address(filler, (set + 16 * (k + 1)) & 127, 810000 + 8 * pattern + k), add_operand());
+    end
+    for (int k = 0; k <= taken; k++)
+      push_request(4'h2, destination[k], address[k], add_operand());
+    wait_ingress();
+    drain(3000);
   endtask
 
   // R3 EVIDENCE
@@ -1963,44 +2001,6 @@ module rcc_tb;
     sweep_ids(SWEEP_ROUNDS, 2);
     drain(3000);
     check_sweep();
-
-    note("sweep: an allocation behind one, two or three lists of its set, from every start of the way rotation, window 32");
-    set_window(32);
-    push_write(1, 64'hFFFF);
-    for (int pattern = 0; pattern < 12; pattern++)
-      way_rotation(1 + pattern / 4, pattern);
-  endtask
-
-  // WAY ROTATION
-  // An allocation takes the first free way from one pointer common to all sets, starting after the
-  // way of the last allocation. The set takes one to three lists from the pointer on, lists in empty
-  // sets bring the pointer back to the first of them, and the next key of the set must then take the
-  // way after the last. A wrong way overwrites an open list, whose join then opens a list of its own and whose
-  // merged add carries another key's sum. Each pattern moves the pointer on by one way, so four
-  // patterns with the same count start once from every way. Every list has closed before a pattern
-  // starts, because a waiting close would steer the allocation away from its way.
-  task automatic way_rotation(int taken, int pattern);
-    bit [11:0] destination[4];
-    bit [47:0] address[4];
-    bit [11:0] filler;
-    int set;
-    set = (29 * pattern + 5) & 127;
-    for (int k = 0; k <= taken; k++) begin
-      destination[k] = {4'(k + 4), 8'(13 * pattern + 3 * k)};
-      address[k] = key_address(destination[k], set, 800000 + 8 * pattern + k);
-    end
-    for (int k = 0; k < taken; k++)
-      push_request(4'h2, destination[k], address[k], sweep_operand());
-    for (int k = 0; k < 2 * (4 - taken); k++) begin
-      if (k == 4 - taken)
-        push_request(4'h2, destination[taken], address[taken], sweep_operand());
-      filler = {4'(k + 8), 8'(11 * pattern + k)};
-      push_request(4'h2, filler, key_address(filler, (set + 16 * (k + 1)) & 127, 810000 + 8 * pattern + k), sweep_operand());
-    end
-    for (int k = 0; k <= taken; k++)
-      push_request(4'h2, destination[k], address[k], sweep_operand());
-    wait_ingress();
-    drain(3000);
   endtask
 
   // SCENARIO
