@@ -5,7 +5,8 @@ out=build/b/mutants
 threads=${THREADS:-2}
 period=${BENCH_PERIOD:-1.111}
 all="opcode_dropped join_ungated open_ungated not_sticky never_read wrong_bit cleared_by_read
-cleared_by_write quarantine_ignored set_late every_result free_only"
+cleared_by_write quarantine_ignored set_late every_result free_only pick_skips_112 way_1_taken
+way_2_skipped mark_not_open"
 
 # MUTANTS
 describe() {
@@ -22,12 +23,17 @@ describe() {
     set_late)           echo "flag set one cycle late" ;;
     every_result)       echo "flag set by every result, accepted or not" ;;
     free_only)          echo "flag set only by a result for a free ID" ;;
+    pick_skips_112)     echo "close pick never counts list 112 at or above its pointer (draw 8)" ;;
+    way_1_taken)        echo "way 1 taken as free in the third step of the way search (draw 26)" ;;
+    way_2_skipped)      echo "way 2 passed over in the last step of the way search (draw 30)" ;;
+    mark_not_open)      echo "list 108 takes a close mark in any state (draw 99)" ;;
   esac
 }
 
-# Each edit must change its file, so a mutant never runs as the unchanged RTL.
+# Each edit must change its file, so a mutant never runs as the unchanged RTL. A second file and
+# expression, where given, are edited the same way.
 mutate() {
-  local dir=$1 file expression
+  local dir=$1 file expression file2="" expression2=""
   case $2 in
     opcode_dropped)
       file=rcc_lookup.sv
@@ -65,16 +71,38 @@ mutate() {
     free_only)
       file=rcc_return.sv
       expression='s/assign result_drop = result_valid & \(return_read_state != LIST_SENT\);/assign result_drop = result_valid & (return_read_state == LIST_FREE);/' ;;
+    pick_skips_112)
+      file=rcc_round_robin.sv
+      expression='s/(  parameter int INDEX_WIDTH = \$clog2\(WIDTH\))\n/$1,\n  parameter int NEVER_UPPER = -1\n/; s/request\[i\] & \(INDEX_WIDTH\x27\(i\) >= pointer\)/request[i] & (i != NEVER_UPPER) & (INDEX_WIDTH\x27(i) >= pointer)/'
+      file2=rcc_scanner.sv
+      expression2='s/(    \.WIDTH \(LIST_COUNT\))\n(  \) u_pick)/$1,\n    .NEVER_UPPER (112)\n$2/' ;;
+    way_1_taken)
+      file=rcc_lookup.sv
+      expression='s/if \(candidate_way\[2\x27\(rotate_start \+ 2\x27\(step\)\)\]\) begin/if (candidate_way[2\x27(rotate_start + 2\x27(step))] || (step == 2 \&\& 2\x27(rotate_start + 2\x27(step)) == 2\x27d1)) begin/' ;;
+    way_2_skipped)
+      file=rcc_lookup.sv
+      expression='s/if \(candidate_way\[2\x27\(rotate_start \+ 2\x27\(step\)\)\]\) begin/if (candidate_way[2\x27(rotate_start + 2\x27(step))] \&\& !(step == 3 \&\& 2\x27(rotate_start + 2\x27(step)) == 2\x27d2)) begin/' ;;
+    mark_not_open)
+      file=rcc_wait_list.sv
+      expression='s/\(l2_mark_id == ID\)\)\) & \(state_q == LIST_OPEN\);/(l2_mark_id == ID))) \& ((state_q == LIST_OPEN) | (id == 108));/' ;;
     *)
       echo "unknown mutant $2"; return 1 ;;
   esac
-  cp $dir/rtl/$file $dir/original.sv
-  perl -0pi -e "$expression" $dir/rtl/$file
-  if cmp -s $dir/rtl/$file $dir/original.sv; then
-    echo "mutant $2 does not apply to $file"; return 1
-  fi
+  edit $dir $2 $file "$expression" || return 1
   diff -u $dir/original.sv $dir/rtl/$file > $dir/mutant.diff
+  if [ -n "$file2" ]; then
+    edit $dir $2 $file2 "$expression2" || return 1
+    diff -u $dir/original.sv $dir/rtl/$file2 >> $dir/mutant.diff
+  fi
   return 0
+}
+
+edit() {
+  cp $1/rtl/$3 $1/original.sv
+  perl -0pi -e "$4" $1/rtl/$3
+  if cmp -s $1/rtl/$3 $1/original.sv; then
+    echo "mutant $2 does not apply to $3"; return 1
+  fi
 }
 
 # BUILD AND RUNS
