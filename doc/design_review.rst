@@ -31,7 +31,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - Eight lists close while single requests arrive every cycle, or nine configuration reads arrive with ``rsp_ready`` low. A queue overflows with ``in_ready`` high and a request that cannot stall is lost.
      - serious
      - ``in_ready`` counts free IDs, egress entries and response entries less the claims in flight, and every packet reserves a response entry as a possible configuration read. Closes and the walk take entries only while more are free than ``in_ready`` may admit. ``QUEUE_DEPTH`` is 8, the least depth that sustained one request per cycle.
-     - ``+test=resources`` (closes among single requests with crossbar credits withheld or in a quarter of the cycles, twenty configuration reads with the response channel low and at least eight taken), ``+test=random`` (seeds 1 and 2)
+     - ``+test=resources`` (closes of one-member and of two-member lists among single requests with crossbar credits withheld or in a quarter of the cycles, twenty configuration reads with the response channel low and at least eight taken), ``+test=random`` (seeds 1 and 2)
    * - R5
      - ``rsp_ready`` is low until the response queue holds 8 members of a long list. A result accepted 10 cycles later gets its first response behind them, 9 to 12 cycles after it arrives.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - Window 64 and 21 counters in 21 sets in turn. All allocate way 0, their joins keep way 0's accumulator port busy, and the forced close of the first counter drops ``in_ready`` about once in 85 cycles (0.988 requests per cycle).
      - serious
      - Allocation prefers ways other than the head close candidate's and then rotates. A close that has been blocked for 16 cycles takes the port and the request that hits that way in that cycle is single, so ``in_ready`` never drops for an accumulator read.
-     - ``+test=throughput`` (R7 pattern, and a close blocked for 16 cycles that must be forced), ``+test=workload``, ``model-pipeline-forced-close``
+     - ``+test=throughput`` (R7 pattern, and a close blocked for 16 cycles that must be forced), ``+test=config`` (an allocation behind one to three lists of its set from every start of the rotation), ``+test=workload``, ``model-pipeline-forced-close``
    * - R8
      - Reset held for 10 cycles with no traffic. Banks gated by write enables see no clock edge and stay unknown, and the scanner sends merged adds that were never requested.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - The window goes from 64 to 8 and back to 64 while the scanner still has expired lists to mark. A request in the short window finds its list expired and opens a second one, and after the window rises the old list passes its age test again, so two OPEN entries match one key.
      - serious
      - L1 marks an OPEN entry whose key matches but whose age test fails CLOSING, so a key has at most one OPEN entry.
-     - ``+test=windows`` (window changes between 8 and 64, an expired match in every set with the window raised right behind it), ``+test=random`` (seeds 1 and 2), ``model-pipeline-expired``
+     - ``+test=windows`` (window changes between 8 and 64, an expired match in every set with the window raised right behind it, and for every list ID a key back one cycle after the scanner's mark), ``+test=random`` (seeds 1 and 2), ``model-pipeline-expired``
    * - S3
      - A reset in mid-traffic, after which list IDs are reused at once. A late result of a request sent before the reset is accepted for the new list that holds its ID.
      - serious

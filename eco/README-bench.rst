@@ -117,7 +117,7 @@ Runs on the RTL of ``make b-rtl`` as merged from branch b-rtl at commit 95a46b9,
 Mutants
 -------
 
-Each mutant is one edit of the patched RTL in a scratch copy under ``build/b/mutants``, made by ``eco/bench_mutants.sh``, and all twelve runs are run on it with ``+stepping=B``. The table is from ``make sim-b-mutants`` with the bench of commit 8b54966, which differs from the present one only in the text of one note.
+Each mutant is one edit of the patched RTL in a scratch copy under ``build/b/mutants``, made by ``eco/bench_mutants.sh``, and all twelve runs are run on it with ``+stepping=B``. The first twelve rows are from ``make sim-b-mutants`` with the bench of commit 8b54966, which differs from the one of that time only in the text of one note. The last four are forms of the sign-off draw's survivors 8, 26, 30 and 99 (runs/, known weaknesses), and come from the same target with the bench of commit b7d76ad.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,20 @@ Each mutant is one edit of the patched RTL in a scratch copy under ``build/b/mut
    * - ``free_only``
      - flag set only by a result for a free ID
      - ``status``
+   * - ``pick_skips_112``
+     - list 112 never in the upper half of the close pick
+     - ``resources``
+   * - ``way_1_taken``
+     - way 1 taken as free in the third step of the way search
+     - ``config``
+   * - ``way_2_skipped``
+     - way 2 passed over in the last step of the way search
+     - ``config``
+   * - ``mark_not_open``
+     - list 108 takes a close mark in any state
+     - ``windows``
 
-All twelve are caught. The mutants of the flag that the A runs miss (``cleared_by_write``, ``set_late``, ``free_only``) fail only in ``status``, at steps 3, 2 and 7. The build and runs take about 8 minutes per mutant at two threads.
+All sixteen are caught. The mutants of the flag that the A runs miss (``cleared_by_write``, ``set_late``, ``free_only``) fail only in ``status``, at steps 3, 2 and 7. The build and runs take about 8 minutes per mutant at two threads.
 
 Not checked
 -----------

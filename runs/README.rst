@@ -312,11 +312,17 @@ Known weaknesses
 - Until record 10 the clock, L1 slack and idle power checks had never run on a routed database, and there they timed it without wire parasitics, since the extraction was not read back. The first routed results were wrong until that was fixed; the fixed clock check equals the sign-off command's mean insertion delay and skew.
 - Mutants in the unit clock gates' enables (draw of commit 96d370e): 92 (the slot pool's busy flag inverted) is caught by the resources run, which releases a list's slots into a full pool while the wait list idles. 12 (a term of the lookup gate's enable stuck at 1) and 103 (the scanner's busy term inverted) survive the sign-off bench, as do the seed 3 survivors in the split unit's busy and waiting flags (7, 93, 94). Each only opens a gate more often or loses a term that another flag always covers, so no port tells them apart and the sign-off proof left them undecided. With seeds 2 and 3 the draws are 29 of 30 and 17 of 20, and 26 of 30 and 16 of 20 (at the bar of 26).
 - Their only effect is clock activity, so ``make sim`` now has an idle check. Once nothing is owed at the ports and the last packet, result, response and reset lie 72, 4, 6 and 12 edges back, no clock gate may pass an edge until new work arrives, and the split and response gates must stay closed between the results they serve. The mutants were applied by hand to a copy of the RTL in the build folder, because a sign-off mutants run would take the cores of the routing run. The draws' exact terms were not looked up, so every candidate was tried: the lookup term stuck at 1, each of the 7 terms of the scanner's busy flag and the 12 of the split unit's inverted, and the input of each split waiting flag inverted. 13 of these 22 pass all ten runs of the previous ``make sim`` and fail all ten of the new one, and the other 9 close a gate while its unit works, which the clock gate check already caught. The lookup, scanner and split busy mutants fail in the idle spell after the reset (``clock gate rcc_tb.dut.u_lookup_gate passed an edge 0 edges into an idle spell since the reset``) and again in the workload run's 2,000 idle cycles. The inverted waiting flags stay low until the first result, and in every run the split gate check catches them 5 edges after the last list being split is answered (``u_split_gate open with no list to split for 5 edges and no result for 23 edges``). The scanner's busy flag inverted as a whole in its gate's enable closes the gate while the scanner works, which the clock gate check already caught, so draw 103 is one of the flag's terms. The sign-off count is unchanged, because its bench may not reach inside the design. Apart from the workload run, the idle spells after traffic are short (18 to 208 edges a run), because every drain ends 24 cycles after its last response.
-- Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
+- Mutants that survive the bench: in the scanner's pick, ID 0 kept in the upper half when the pointer is 1 (seed 2), which needs ID 0 freed, reused and closing again during a long stretch without picks; no stimulus reaches it yet. It is a different form from the B draw's 8 below, and the steps added for that draw do not catch it either (tried on a copy of the RTL with the bench of b7d76ad). The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
 - The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone.
 - Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 20's, with the clock tree of record 16, against the 15% target. The rise was not analysed.
-- The B stepping's mutant draw on the patched RTL (record 20) leaves 8 (the scanner's upper-half pick term stuck at 0, the seed 2 survivor above), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation rotation stuck), and 99 (list 108's open-state term of its mark enable stuck at 1). 99 would need a close mark for a list that is not open. Why 26, 30 and 99 survive has not been analysed, and no bench step yet catches 8, 26, 30 or 99. The draw still passes the bars (26 of 30 and 18 of 20 against 85% and 70%).
+- The B stepping's mutant draw on the patched RTL (record 20) left 8 (the scanner's upper-half pick term stuck at 0), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation search stuck) and 99 (list 108's open-state term of its mark enable stuck at 1), and passed the bars with 26 of 30 and 18 of 20 against 85% and 70%. The draw names the expression but not the unrolled index or search step, so we built copies of the RTL in the build folder in which a plusarg selects the index of 8 and the step of 26 and 30, and ran the sign-off bench on each choice (the files of design.json, and the patched bench with ``+stepping=B`` on the B RTL). Those copies and their scripts are not kept. With the bench of fa5dfca the B runs passed with 8 at each of IDs 0 to 59 and at all IDs at once, with 26 in the third and last steps of the search, with 30 in the last step and with 99, so the draws are among these forms. The steps of commits 83678db and b7d76ad make both steppings fail on every one of them except 26 in the last step. ``make sim`` and ``make sim-b`` pass on the unchanged RTL. The ten A runs now simulate 200,527 cycles where they simulated 187,052 (7% more). Under ``make sim`` they took 24.5 s against 21.2 s at fa5dfca earlier the same night, with the router running beside both.
+
+  - 8 keeps one list ID out of the pick's upper half, so its close is picked only when it is the lowest pending ID and none lies above the pointer. Under a backlog of closes the list then waits while other IDs are picked twice, which the close-turn check reports. That check counts only lists that cannot be single requests, and in the B stepping every list of the R4 credit step has a single member of ``4'h2``, so it counts none of them. ``resources`` therefore repeats that step with two-member lists, whose sets are taken in turn so that none fills, and checks that all 128 IDs held one. Both steppings now fail at each of the 128 indices, at 112 in the B stepping with ``close of list ID 112 waited from edge 21830 to 27576 while list ID 10 was served twice, at edges 27335 and 27575``. Index 112 was the only one that the A runs of fa5dfca missed. The interface note leaves the order of merged adds free, so this catch rests on the round-robin pick of the specification, on which the close-turn check is built.
+  - 26 and 30 steer an allocation into a way that is not free, or past the only free one, and the open list there is overwritten. ``config`` now ends with twelve patterns in empty sets, each an allocation behind one, two or three lists of its set, with four patterns to each count so that the search starts once from every way. Way 1 taken as free in the third step (26) and way 2 passed over in the last step (30) fail there on the overwritten list's sum (``members of list ID 0 add up past its merged operand 000000000000006b`` in the B stepping). Way 1 taken as free in the last step changes nothing that a port shows. The search reaches its last step only when the way there is the only candidate left, so that way is taken in any case, and without an allocation the chosen way selects only an accumulator word that no output uses. If draw 26 is that form, it stays a survivor.
+  - 99 needs a close mark for a list that is not OPEN. The scanner's mark reaches the entry state one edge after its age test, so a request of the key W + 1 cycles after the first member still finds the entry OPEN at L1 and marks the list again after it has turned CLOSING. The last step of ``windows`` (finding S2 of the Snakefly-RCC design review) sends four keys of two members in each period of W + 1 cycles at window 8, with results held between 230 and 290 cycles so that the IDs in use climb to the top, and checks that every list ID went through this. Both steppings fail at each of the 128 IDs, for 108 in the B stepping with ``crossbar request reuses ID 108, outstanding since cycle 31229 with no result``.
+
+  ``make sim-b-mutants MUTANTS="pick_skips_112 way_1_taken way_2_skipped mark_not_open" THREADS=3`` repeats the four forms on the B RTL with the bench of ``make sim-b`` at b7d76ad, with 8 at index 112. Each fails exactly one run, ``resources``, ``config``, ``config`` and ``windows`` in that order, and the quoted lines are from it. The sign-off mutants check has not been rerun, because it would take the cores of the routing run, so the draw's own count is still that of record 20.
 - ``check-idle-power`` builds its gate-level bench with behavioural models of the SDFH, DFFHQN and ICG cells, because the kit's models of those cells fail in Verilator. It counts one extra toggle on a net that is high at the start of a window, which overstates power slightly.
 - ``check-scan`` and ``check-reset-gates`` run on Icarus with the kit's RVT models standing in for the LVT and SLVT cells of the same function.

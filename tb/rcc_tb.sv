@@ -701,7 +701,7 @@ module rcc_tb;
     int count;
     string missing;
 
-    note($sformatf("S3: keys back one cycle after the scanner marked their lists, window %0d, every list ID", RESCAN_WINDOW));
+    note($sformatf("S2: keys back one cycle after the scanner marked their lists, window %0d, every list ID", RESCAN_WINDOW));
     set_window(RESCAN_WINDOW);
     push_write(1, 64'hFFFF);
     push_gap(20);
@@ -729,7 +729,7 @@ module rcc_tb;
     crossbar.latency_max = 80;
     drain(3000);
 
-    // Evidence: every list ID held a two-member list whose key came back at age W + 1 and not at W
+    // Every list ID must have held a two-member list whose key came back at age W + 1 and not at W
     foreach (model.requests[i])
       if (model.requests[i].cycle > start)
         for (int k = 0; k < 4; k++)
@@ -750,9 +750,9 @@ module rcc_tb;
         count++;
       else
         missing = {missing, $sformatf(" %0d", id)};
-    note($sformatf("S3: %0d of 128 list IDs had their key back one cycle after the scanner's mark", count));
+    note($sformatf("S2: %0d of 128 list IDs had their key back one cycle after the scanner's mark", count));
     if (count < 128)
-      fail($sformatf("S3: list IDs without a key back one cycle after the scanner's mark:%s", missing));
+      fail($sformatf("S2: list IDs without a key back one cycle after the scanner's mark:%s", missing));
   endtask
 
   // EXPIRED MATCH IN ONE SET

@@ -42,7 +42,7 @@ Closed:
 
 - The Snakefly-RCC specification, interface note, integration notes and design review table (in doc/), with two Murphi protocol models (`make model`). Each review finding names the run that covers it, and those runs pass.
 - The whole RTL, with the three nets of the B stepping kept by name (L1 combine enable, the return stage's drop, `STATUS` bit 0) and the egress and response queues sharing one module.
-- A self-checking testbench with a reference model (ten runs, about 20 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
+- A self-checking testbench with a reference model (ten runs, about 25 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
 - The routed A stepping: `signoff run signoff/rcc.toml` gives SIGNOFF PASS on record 20's database, and signoff/pending has no `rcc` row.
@@ -51,7 +51,7 @@ Closed:
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
 - Idle power within its target on the unit-gated RTL (14.3% of busy power on record 20's database, against 15%).
-- The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 12 of 12 hand-drawn mutants of the patched RTL caught; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
+- The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 16 of 16 hand-drawn mutants of the patched RTL caught, four of them forms of the B draw's survivors; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
 - Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
 - CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement.
 
@@ -60,7 +60,7 @@ Open:
 - Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, so macro clock pins set the extremes, though their mean is only 2.8 ps early), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
 - Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
-- The B stepping's mutant draw leaves survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%), and 8, 26, 30 and 99 have no bench step that catches them yet (runs/, known weaknesses).
+- The B stepping's mutant draw left survivors 8, 12, 26, 30, 99 and 104 (26 of 30 and 18 of 20, over the bars of 85% and 70%). Bench steps added since catch 8, 30 and 99 in every form that their expressions allow, and 26 in the forms that a port can show. One form of 26 changes no output, and the sign-off mutants check has not been rerun on the new bench (runs/, known weaknesses).
 - Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout, and the `--release` run of `rcc_b` has not been made (that of `rcc` passed on record 20's database). On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
 - CI takes 25 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
