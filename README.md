@@ -8,29 +8,38 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-Figures are from record 20 unless the last column says otherwise. Record 20 is the RTL of commit 7d59ecc, built through global routing by the flow of commit 5bdcf9a (whose inputs to those stages equal those of commit cafedaa), routed by the flow of commit cafedaa, and taken through the timing ECO and the finish stage by the flow of commit 49cae70. Its first `signoff run signoff/rcc.toml` passed every check except the six pending rows that the run then found nothing under (routing, drc, lvs, slack, clocks, electrical). With the rows removed, the whole run was repeated and gave **SIGNOFF PASS for `rcc`** (28 checks passed). The B stepping's metal ECO on that database gave **SIGNOFF PASS for `rcc_b`** (29 checks passed). Both runs were made on the build folder of that pass, one command at a time, not by `make signoff` from a clean checkout. `--release` passed for `rcc` and was not run for `rcc_b`, so release 1.0 has not been made. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+Figures are from the run of release 1.0 (record 22): `make signoff` once on a clean clone of commit fa5dfca with an empty build folder. It rebuilt record 20's database exactly (the final DEF is byte for byte the same, and every figure that sign-off records matched), so the table names record 20 where a figure describes how that database was made. The run gave **SIGNOFF PASS for `rcc`** (28 checks) and **for `rcc_b`** (29 checks), and `--release` passed for `rcc`; the `--release` run of `rcc_b` had not ended when this was written. The project's own checks passed except the clock skew over all sinks, so `make signoff` ended with an error, and that miss stays in signoff/pending. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured, A stepping | Run |
 |---|---|---|
-| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +6.9 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); +8.1 ps was missing on the routed database before the timing ECO | record 20 |
-| Hold, 8 ps uncertainty, also at FF | +5.8 ps at FF in both modes (`l2_destination[5]_reg` into a macro write data pin) | record 20 |
-| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | record 20 |
-| L1 hit and allocate path keeps 60 ps for the B stepping | +451.4 ps through the kept L1 combine enable (`make check-l1-slack`) | record 20 |
-| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 20 |
-| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | record 20 |
-| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,130 standard cells after routing, 1,705 hold cells at the clock tree, 197 at global routing | record 20 |
-| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | record 20 |
-| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | record 20 |
-| SLVT at most 25% of cells | 3.50% (`make check-slvt`) | record 20 |
-| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | record 20 |
-| Standard-cell idle power at most 15% of full load | 14.3% (3.010 of 20.982 mW, typical corner, extracted parasitics; `make check-idle-power`), up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | record 20 |
-| Clock slew within 60 ps (sign-off `clocks`) | 31.8 ps worst at TT, 0 of 10,551 pins over | record 20 |
-| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.6 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks **124.5 ps** at SS against the project's own 60 ps, registers alone 83.7 ps, a miss | record 20 |
-| Signal routing on M1 to M7 | M2 to M7, 690 mm; the router reached 0 violations in its fifth iteration after 52 minutes on 12 threads (15,572 after iteration 0), and sign-off `routing` found 0 opens, shorts and rule violations | record 20 |
-| Static IR drop within 3% per rail | VDD 2.86%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 20 |
-| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,225 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | record 20 |
-| Standard-cell and macro power | 51.9 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 20 |
-| B stepping: each change at most 30 gates, spares only, metal only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop; 4 spares and 11 nets in all, 10 nets rerouted alone, no cell added, moved or resized, clock tree unchanged; **SIGNOFF PASS for `rcc_b`** (29 checks, `frozen` 8 of 8, `goals` 7 of 7, `equiv` against the B RTL); the layers below M1 XOR clean against A (`make b-xor`), no new route violation (`make b-route-check`), scan shift and four-state reset on the B netlist, and the B views check pass | record 20 |
+| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +6.9 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); +8.1 ps was missing on the routed database before the timing ECO | release 1.0 |
+| Hold, 8 ps uncertainty, also at FF | +5.8 ps at FF in both modes (`l2_destination[5]_reg` into a macro write data pin) | release 1.0 |
+| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | release 1.0 |
+| L1 hit and allocate path keeps 60 ps for the B stepping | +451.4 ps through the kept L1 combine enable (`make check-l1-slack`) | release 1.0 |
+| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | release 1.0 |
+| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | release 1.0 |
+| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,130 standard cells after routing, 1,705 hold cells at the clock tree, 197 at global routing | release 1.0 |
+| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | release 1.0 |
+| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | release 1.0 |
+| SLVT at most 25% of cells | 3.50% (`make check-slvt`) | release 1.0 |
+| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | release 1.0 |
+| Standard-cell idle power at most 15% of full load | 14.3% (3.010 of 20.982 mW, typical corner, extracted parasitics; `make check-idle-power`), up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | release 1.0 |
+| Clock slew within 60 ps (sign-off `clocks`) | 31.8 ps worst at TT, 0 of 10,551 pins over | release 1.0 |
+| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.6 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks **124.5 ps** at SS against the project's own 60 ps, registers alone 83.7 ps, a miss | release 1.0 |
+| Signal routing on M1 to M7 | M2 to M7, 690 mm; the router reached 0 violations in its fifth iteration after 55 minutes on 12 threads (15,572 after iteration 0; 52 minutes in record 20), and sign-off `routing` found 0 opens, shorts and rule violations | release 1.0 |
+| Static IR drop within 3% per rail | VDD 2.86%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | release 1.0 |
+| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,225 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | release 1.0 |
+| Standard-cell and macro power | 51.9 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | release 1.0 |
+
+| Target, B stepping (specification) | Measured, B stepping | Run |
+|---|---|---|
+| Saturating add and sticky error flag as a metal-only ECO, each change at most 30 gates, spares only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop already on the ungated clock and a scan chain; 4 spares and 11 nets in all, 10 nets rerouted alone; no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8, `goals` 7 of 7) | release 1.0 |
+| B netlist equivalent to the patched RTL | sign-off `equiv` against the B RTL synthesized by the A flow's script | release 1.0 |
+| Layers below M1 unchanged | XOR clean against the A GDS (`make b-xor`), and a moved cell in a scratch copy is caught | release 1.0 |
+| Core clock 1111 ps at SS, hold at FF | +6.9 ps setup, +5.8 ps hold as for A; the ECO's nets at least +73.6 ps setup and +31.4 ps hold (`make b-timing`) | release 1.0 |
+| Routing | sign-off `routing` clean, and no new rule violation in the bands around the rerouted wires (`make b-route-check`) | release 1.0 |
+| Scan and reset | shift through every chain and four-state reset on the B netlist | release 1.0 |
+| Power | 51.8 mW on the busy window at TT (estimate) | release 1.0 |
 
 signoff/pending keeps the project's own miss (clock skew over all sinks).
 
@@ -45,8 +54,8 @@ Closed:
 - A self-checking testbench with a reference model (ten runs, about 25 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the B stepping's patched RTL the draw of record 20 left 8, 26, 30 and 99 as well; bench steps added after release 1.0 (commit 10c566b) catch them, and `signoff run --only bench,mutants` of both steppings on that bench gives 29 of 30 and 19 of 20 with 12 and 104 left (runs/, known weaknesses). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
-- The routed A stepping: `signoff run signoff/rcc.toml` gives SIGNOFF PASS on record 20's database, and signoff/pending has no `rcc` row.
-- The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it.
+- Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for `rcc` (that of `rcc_b` had not ended when this was written). The build reproduces record 20's database exactly. signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
+- The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0).
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
@@ -57,10 +66,9 @@ Closed:
 
 Open:
 
-- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps, so macro clock pins set the extremes, though their mean is only 2.8 ps early), although sign-off's port skew and clock slew pass. Records 13 and 16 tried balancing by location, a measured balance step and balancing the macro clock pins; the last met 57.5 ps on the old tree at placement, and has not been run on the tree of record 16. The placement estimate of that tree (62.9 ps over registers) grew by 21 ps with extracted wires.
-- Hold cells are not yet in the hundreds: 1,705 after the tree and 197 more at global routing, of them about 610 on input port paths (the reference register's shared clock path gets no credit for the derate) and about 460 on shift paths (uncertainty and margin).
+- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps), although sign-off's port skew and clock slew pass. It is the one own check that fails, so `make signoff` ends with an error. Records 09, 12, 16 and 21 tried balance buffers, chains by location, a measured balance step, the macro clock pins as balance loads, gate buffers beside far gates and a shorter delay chain. Record 21 finds the latest sinks behind wait list bank gates placed 44 to 85 um from their registers and the earliest at three macro clock pins, and its best trial reaches 81.9 ps at global routing, but with a port register 32.0 ps from the mean, a hold miss and 334 more hold cells, so it was not taken. The row stays in signoff/pending with those figures.
+- Hold cells are not in the hundreds: 1,705 after the tree and 197 more at global routing. By the pin they delay, 557 are on input port paths (the port budgets count from a reference register, and the hold check pays the 5% derate on both its clock and the capturing one), 436 on shift paths (uncertainty and margin against a short clock-to-QN), 269 at macro pins and the rest on register paths. Records 12 and 16 took them from 7,823 to 1,705 with chains ordered by the clock tree and one buffer behind each gate, and record 21's trial of input capture registers clocked 15 ps early saved only 30.
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
-- Release 1.0 has not been made: `make signoff` has not yet run from a clean checkout, and the `--release` run of `rcc_b` has not been made (that of `rcc` passed on record 20's database). On this machine the chain from synthesis to GDS takes about 2 h 40 min (global placement 17 to 22 minutes, placement 15, the clock tree stage 22, global routing 17, detailed routing 54, the timing ECO 17), and each whole sign-off run 45 to 75 minutes.
 - CI takes 25 to 31 minutes against the 20-minute aim. Global placement takes 17 of them, 14 of those in the placer's two timing-driven repairs (the first rebuffering pass alone 10.5 minutes, record 20), which do not scale with threads; a probe of the stage at 2 threads took as long as at 10. Changing them changes the placement of the signed-off block, so it waits for the next pass.
 - Known weaknesses are listed with the table of runs in runs/.
 
@@ -71,7 +79,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on a clean checkout: the flow through global placement on 10 threads, `signoff run --early` on the placed database with the floorplan and scan check and the four-state reset simulation beside it, while `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks and `make sim-b` run beside the flow |
-| `make signoff` | both steppings to GDS with their views, a whole `signoff run` of `signoff/rcc.toml` and `signoff/rcc_b.toml`, `--release` for each run that passes, and the project's own checks on both; about 2 h 40 min to the A stepping's GDS, then four sign-off runs of 45 to 75 minutes each, one at a time, since two runs and the own checks together ran this machine's 47 GB out of memory (record 20) |
+| `make signoff` | both steppings to GDS with their views, a whole `signoff run` of `signoff/rcc.toml` and `signoff/rcc_b.toml`, `--release` for each run that passes, and the project's own checks on both, which run beside the sign-off runs; the sign-off runs go one at a time, since two of them and the own checks together ran this machine's 47 GB out of memory (record 20). From a clean checkout it took 2 h 40 min to the last B input, and 42 to 47 minutes for each sign-off run (record 22) |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
 | `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N with one pass over every worker first, and writes no snapshots itself; `ROUTE_SCHEDULE=repair` goes from iteration 0 to the repair iterations (no snapshots, no time saved in record 15). The router reached zero violations in 52 minutes in record 20. Give the router's threads as `ROUTE_THREADS`: `THREADS` on make's command line overrides it |
@@ -87,4 +95,4 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 | `make check-accept-equiv` | the proof that the wait list of commit 7d59ecc, which checks a returned result against each list's own state, behaves as that of 31f1b13 beside the return stage (record 14); `ACCEPT_LIST` names another wait list to try |
 
-`build/` holds every generated file and is not committed. On this machine `.ci/run` took 25 min 1 s from a clean checkout with an empty HOME at commit c96e6e2, with nothing else running: 7 passed, 0 failed. The later commits change documents only. The flow through global placement takes most of that time, and the aim of 20 minutes is not met (record 20 finds 14 of global placement's 17 minutes in the placer's timing-driven repairs). Earlier runs at commits a1db647 and 5bdcf9a, with other jobs beside them, passed in 26 min 53 s and 30 min 58 s.
+`build/` holds every generated file and is not committed. On this machine `.ci/run` took 25 min 1 s from a clean checkout with an empty HOME at commit c96e6e2, with nothing else running: 7 passed, 0 failed. Later commits change documents, the `make signoff` recipe and the bench (commit 10c566b adds steps to three runs). On the merged bench, `make sim`, `make sim-b` and `signoff run --only lock,design,bench,coverage,mutants` pass, and `.ci/run` on a clean clone of commit 347d85e was running beside the last sign-off run of release 1.0 when this was written. The flow through global placement takes most of that time, and the aim of 20 minutes is not met (record 20 finds 14 of global placement's 17 minutes in the placer's timing-driven repairs). Earlier runs at commits a1db647 and 5bdcf9a, with other jobs beside them, passed in 26 min 53 s and 30 min 58 s.
