@@ -95,4 +95,4 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 | `make check-accept-equiv` | the proof that the wait list of commit 7d59ecc, which checks a returned result against each list's own state, behaves as that of 31f1b13 beside the return stage (record 14); `ACCEPT_LIST` names another wait list to try |
 
-`build/` holds every generated file and is not committed. On this machine `.ci/run` took 25 min 1 s from a clean checkout with an empty HOME at commit c96e6e2, with nothing else running: 7 passed, 0 failed. Later commits change documents, the `make signoff` recipe and the bench (commit 10c566b adds steps to three runs). On the merged bench, `make sim`, `make sim-b` and `signoff run --only lock,design,bench,coverage,mutants` pass, and `.ci/run` on a clean clone of commit 347d85e was running beside the last sign-off run of release 1.0 when this was written. The flow through global placement takes most of that time, and the aim of 20 minutes is not met (record 20 finds 14 of global placement's 17 minutes in the placer's timing-driven repairs). Earlier runs at commits a1db647 and 5bdcf9a, with other jobs beside them, passed in 26 min 53 s and 30 min 58 s.
+`build/` holds every generated file and is not committed. On this machine `.ci/run` took 25 min 1 s from a clean checkout with an empty HOME at commit c96e6e2, with nothing else running: 7 passed, 0 failed. Later commits change documents, the `make signoff` recipe and the bench (commit 10c566b adds steps to three runs). On the merged bench, `make sim`, `make sim-b` and `signoff run --only lock,design,bench,coverage,mutants` pass, and `.ci/run` on a clean clone of commit 347d85e with an empty HOME passed 7 of 7 in 24 min 38 s, with the last sign-off run of release 1.0 beside it. The commits after 347d85e change documents only. The flow through global placement takes most of that time, and the aim of 20 minutes is not met (record 20 finds 14 of global placement's 17 minutes in the placer's timing-driven repairs). Earlier runs at commits a1db647 and 5bdcf9a, with other jobs beside them, passed in 26 min 53 s and 30 min 58 s.
