@@ -6,7 +6,7 @@ Release 1.0 is commit fa5dfca. ``make signoff`` ran once on a fresh clone of tha
 The build
 ---------
 
-The chain from an empty folder to the A stepping's GDS took 2 h 2 min, and to the start of the first sign-off run 2 h 40 min. The router's counts after each iteration were those of record 20 (15,572, 1,494, 696, 1, 0), and the final DEF is byte for byte record 20's (``md5sum build/rcc/6_final.def``: 0b52f8ee...). The GDS files differ in their bytes, and KLayout's ``strmxor`` over every layer of the two (``strmxor build/rcc/6_final.gds`` against record 20's) reported ``No differences found``. The sign-off figures below match record 20's to the last digit (``--record`` left ``runs/signoff.csv`` unchanged).
+The whole target took 5 h 42 min (``/usr/bin/time``, peak 27.6 GB in the router) and ended with ``make: *** [Makefile:306: signoff] Error 1`` because of the own clock check. The chain from an empty folder to the A stepping's GDS took 2 h 2 min, and to the start of the first sign-off run 2 h 40 min. The router's counts after each iteration were those of record 20 (15,572, 1,494, 696, 1, 0), and the final DEF is byte for byte record 20's (``md5sum build/rcc/6_final.def``: 0b52f8ee...). The GDS files differ in their bytes, and KLayout's ``strmxor`` over every layer of the two (``strmxor build/rcc/6_final.gds`` against record 20's) reported ``No differences found``. The sign-off figures below match record 20's to the last digit (``--record`` left ``runs/signoff.csv`` unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,7 @@ From ``build/signoff_rcc.log``, ``build/signoff_rcc_release.log`` and those of `
     SIGNOFF PASS rcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rcc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rcc_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +62,8 @@ From ``build/signoff_rcc.log``, ``build/signoff_rcc_release.log`` and those of `
      - SIGNOFF PASS, 29 checks (``frozen`` 8 of 8, ``goals`` 7 of 7); 20 figures written, which left ``runs/signoff.csv`` unchanged
      - 47 min (02:33 to 03:20)
    * - ``signoff run signoff/rcc_b.toml --release``
-     - not ended when this record was written
-     - 
+     - SIGNOFF PASS, 30 checks (``record`` 22 of 22 figures matched)
+     - 49 min (03:20 to 04:09)
 
 The figures are record 20's: +6.9 ps setup at SS and +5.8 ps hold at FF, 51.9 mW, IR drop 2.86% on VDD and 2.64% on VSS, 690.4 mm of wire, 29 of 30 and 19 of 20 mutants caught in the A draw, and 58 of 288 DRC windows sampled. The B stepping's draw, on the bench of this commit, caught 26 of 30 and 18 of 20 as in record 20, with 8, 12, 26, 30, 99 and 104 left. The bench steps of commit 10c566b, made after this release, catch 8, 26, 30 and 99 in the same draw (runs table, known weaknesses).
 

@@ -302,7 +302,7 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 5.8
      - 0
      - 0 (router, sign-off ``routing``)
-     - record 20's database again (same DEF); SIGNOFF PASS for ``rcc`` and ``rcc_b``, ``--release`` for ``rcc``; own clock check fails
+     - record 20's database again (same DEF); SIGNOFF PASS for ``rcc`` and ``rcc_b``, ``--release`` for both; own clock check fails
 
 Records
 -------
@@ -328,7 +328,7 @@ Records
 - 19: pin access clips of record 15's global route to router iteration 0: the M2 end-of-line keep-outs between two pins of one cell come from the router's choice of access point and the 28 nm M2 pad of ``VIA12``, not from pin access options; a shorter V1 pad cut them by 40 to 67% on three clips.
 - 20: the routed pass with record 16's clock tree: the router at zero violations after 52 minutes, the timing ECO in the chain, and whole sign-off runs of both steppings.
 - 21: clock tree trials on record 20's placement: gate buffers beside far bank gates, the macro clock pins balanced, an input capture offset and the tree builder's delay chain shortened; none taken into the flow.
-- 22: release 1.0, ``make signoff`` once from a clean checkout of commit fa5dfca: record 20's database rebuilt exactly, SIGNOFF PASS for both steppings and ``--release`` for ``rcc``, and every own check but the clock skew.
+- 22: release 1.0, ``make signoff`` once from a clean checkout of commit fa5dfca: record 20's database rebuilt exactly, SIGNOFF PASS and ``--release`` for both steppings, and every own check but the clock skew.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 

@@ -8,7 +8,7 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-Figures are from the run of release 1.0 (record 22): `make signoff` once on a clean clone of commit fa5dfca with an empty build folder. It rebuilt record 20's database exactly (the final DEF is byte for byte the same, and every figure that sign-off records matched), so the table names record 20 where a figure describes how that database was made. The run gave **SIGNOFF PASS for `rcc`** (28 checks) and **for `rcc_b`** (29 checks), and `--release` passed for `rcc`; the `--release` run of `rcc_b` had not ended when this was written. The project's own checks passed except the clock skew over all sinks, so `make signoff` ended with an error, and that miss stays in signoff/pending. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+Figures are from the run of release 1.0 (record 22): `make signoff` once on a clean clone of commit fa5dfca with an empty build folder. It rebuilt record 20's database exactly (the final DEF is byte for byte the same, and every figure that sign-off records matched), so the table names record 20 where a figure describes how that database was made. The run gave **SIGNOFF PASS for `rcc`** (28 checks) and **for `rcc_b`** (29 checks), and `--release` passed for both. The project's own checks passed except the clock skew over all sinks, so `make signoff` ended with an error, and that miss stays in signoff/pending. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
@@ -54,7 +54,7 @@ Closed:
 - A self-checking testbench with a reference model (ten runs, about 25 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the B stepping's patched RTL the draw of record 20 left 8, 26, 30 and 99 as well; bench steps added after release 1.0 (commit 10c566b) catch them, and `signoff run --only bench,mutants` of both steppings on that bench gives 29 of 30 and 19 of 20 with 12 and 104 left (runs/, known weaknesses). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
-- Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for `rcc` (that of `rcc_b` had not ended when this was written). The build reproduces record 20's database exactly. signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
+- Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for each. The build reproduces record 20's database exactly. The whole target took 5 h 42 min and ends with an error, because the own clock check fails (Open, below). signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
 - The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0).
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
