@@ -230,12 +230,11 @@ define eco_route_loop
 	mv $(1)/$$in.odb $(1)/$(3).odb
 endef
 
-# CLOCK ECO (trial, record 25)
+# CLOCK ECO (record 25)
 # The branches that routing moved out of the window around the register mean
 # are mended on the routed database from its extraction, and their nets are
-# routed with the same loop as the timing ECO. It is not yet in the chain to
-# GDS: the timing ECO still starts from the routed stage until a sign-off run
-# of a chain through it has passed.
+# routed with the same loop as the timing ECO. The timing ECO starts from its
+# database and its extraction.
 $(STAMPS)/clock_eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/reports/5_2_route_func_summary.txt FORCE
 	$(call stamp,$< $(BUILD)/reports/5_2_route_func.spef flow/clock_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
 
@@ -258,8 +257,8 @@ $(BUILD)/reports/5_2_clock_%_summary.txt: $(BUILD)/5_2_clock.odb $(STAMPS)/repor
 clock_eco: $(BUILD)/5_2_clock.odb $(BUILD)/reports/5_2_clock_func_summary.txt $(BUILD)/reports/5_2_clock_shift_summary.txt
 	@cat $(BUILD)/reports/5_2_clock_func_summary.txt $(BUILD)/reports/5_2_clock_shift_summary.txt
 
-$(STAMPS)/timing_eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/reports/5_2_route_func_summary.txt FORCE
-	$(call stamp,$< $(BUILD)/reports/5_2_route_func.spef flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
+$(STAMPS)/timing_eco.hash: $(BUILD)/5_2_clock.odb $(BUILD)/reports/5_2_clock_func_summary.txt FORCE
+	$(call stamp,$< $(BUILD)/reports/5_2_clock_func.spef flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
 
 $(BUILD)/5_3_eco_repair.odb: private THREADS = $(ECO_THREADS)
 

@@ -1,16 +1,16 @@
 source flow/settings.tcl
 source flow/library.tcl
 
-open_stage 5_2_route
+open_stage 5_2_clock
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The extraction comes from the report session of the routed stage, which
+# The extraction comes from the report session of the clock ECO stage, which
 # does not save its database: extracting here would order every wire of the
 # block and drop the router's patches from the database this stage saves.
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_route_func.spef
+  read_spef -corner $corner $report_dir/5_2_clock_func.spef
 }
 read_mode func
 foreach corner {slow fast} {

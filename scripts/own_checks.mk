@@ -165,7 +165,7 @@ check-reset-gates-final:
 # compares wires and fill alone, and fails for the rules. CHECK_BAND sets the
 # height of the bands (um), and CHECK_BOX (x1 y1 x2 y2, um) confines them to
 # a part of the die.
-ECO_BEFORE ?= $(BUILD)/5_2_route.odb
+ECO_BEFORE ?= $(BUILD)/5_2_clock.odb
 ECO_AFTER  ?= $(BUILD)/5_3_eco.odb
 ECO_RELEASED ?= $(BUILD)/reports/5_3_eco_released.txt
 
