@@ -130,7 +130,12 @@ foreach net [$block getNets] {
     error "ECO route: [$net getName] has no guides"
   }
   set centre [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 - [$die yMin]}]
-  if {min($windows, int($centre / $band) + 1) == $window} {
+  set home [expr {min($windows, int($centre / $band) + 1)}]
+  set kept [odb::dbIntProperty_find $net eco_window]
+  if {$kept ne "NULL" && [$kept getValue] >= 1 && [$kept getValue] <= $windows} {
+    set home [$kept getValue]
+  }
+  if {$home == $window} {
     lappend routed $net
   } else {
     lappend later $net
@@ -476,13 +481,32 @@ proc same_wire {a b} {
   return 1
 }
 
+# A released net and the net it blocked keep this window for the next pass,
+# wherever their guides are centred, so that the router meets them together:
+# routed in windows of their own, the one taken first would block the other
+# again (record 26).
+proc keep_window {net window} {
+  set kept [odb::dbIntProperty_find $net eco_window]
+  if {$kept ne "NULL"} {
+    odb::dbProperty_destroy $kept
+  }
+  if {$window > 0} {
+    odb::dbIntProperty_create $net eco_window $window
+  }
+}
 foreach name [dict keys $released] {
-  odb::dbWire_destroy [[$design_block findNet $name] getWire]
+  set net [$design_block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  keep_window $net $window
+}
+foreach name [dict keys $offenders] {
+  keep_window [$design_block findNet $name] $window
 }
 foreach name $names {
   if {[dict exists $offenders $name]} {
     continue
   }
+  keep_window [$design_block findNet $name] 0
   set source [$block findNet $name]
   set target [$design_block findNet $name]
   if {[$source getWire] eq "NULL"} {
@@ -497,3 +521,10 @@ odb::write_db $design_db $build/$eco_out.odb
 puts "ECO route: [expr {[llength $names] - [dict size $offenders]}] nets copied into $eco_out,\
   [dict size $offenders] left and [dict size $released] released for another pass,\
   [expr {[clock seconds] - $start}] s"
+
+# The last pass has no pass after it, so a violation left there stays in the
+# layout: the stage fails, with its database and router report written for
+# the diagnosis.
+if {$pass >= $passes && [detailed_route_num_drvs] > 0} {
+  error "ECO route: [detailed_route_num_drvs] violations left after the last pass, in $report_dir/${eco_out}_drc.rpt"
+}
