@@ -55,3 +55,5 @@ Not run, and why the stage is not in the chain
 - Hold cells and idle power after the clock ECO were not counted.
 
 So ``make clock_eco`` stands as a target of its own, and the timing ECO still starts from the routed stage: the chain to GDS and release 1.0 are unchanged. Putting the stage in the chain needs the timing ECO to read ``5_2_clock.odb`` and its extraction, and a whole sign-off run of that chain.
+
+Since commit a1e66df the stage is in the chain to GDS, and record 26 takes it through a sign-off run.

@@ -5,20 +5,20 @@ rcc,bench_cycles,16248
 rcc,bench_idle_end_ns,18067.8
 rcc,bench_idle_start_ns,15843.8
 rcc,bench_requests_per_cycle,1
-rcc,cell_area_um2,9862.09
+rcc,cell_area_um2,9878.88
 rcc,core_area_um2,25866.3
 rcc,die_area_um2,27868.8
 rcc,die_aspect,1.99817
 rcc,excepted_endpoints,4
 rcc,exceptions,6
-rcc,hold_slack_ns,0.00584
+rcc,hold_slack_ns,0.005115
 rcc,max_delays_ns,0.5
 rcc,period_ns,1.111
-rcc,power_mw,51.9479
-rcc,setup_slack_ns,0.006925
+rcc,power_mw,51.9937
+rcc,setup_slack_ns,0.005135
 rcc,synth_cells,60879
 rcc,timed_endpoints,47472
-rcc,wire_length_um,690385
+rcc,wire_length_um,690524
 rcc_b,bench_busy_end_ns,15690.3
 rcc_b,bench_busy_start_ns,4571.15
 rcc_b,bench_cycles,16237

@@ -1,35 +1,35 @@
 # Snakefly-RCC
 
-Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 68,130 standard cells after routing and the timing ECO (record 20).
+Snakefly-RCC is the reduction cache in each port of a 64-port HPC switch. During collectives it merges fetch-and-add requests that share a destination and an address within a combine window, sends one merged add per list to the crossbar, and splits the returned value into one response per member, each member getting the fetched value plus the sum of the operands ahead of it. It accepts one request and emits one response per cycle at 900 MHz. The block is flat in ASAP7, with 17 SRAM macros (`fakeregfile_128x64`) and 68,284 standard cells after routing, the clock ECO and the timing ECO (record 26).
 
 <img src="runs/figures/floorplan_49cae70.png" height="360" alt="Floorplan: four macro columns with the logic channel between the second and third, standard cells around them, ports marked on the edge they use">
 
-Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east the long edges), from `make floorplan-image`: the macro columns (tag, acc, wlp, wlm with res), the logic channel, the standard cells without fill, and the ports by edge (ingress and responses west, crossbar requests and results east, clock and reset north, scan south). The routed layout of the same database is runs/figures/final_49cae70.png.
+Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east the long edges), from `make floorplan-image`: the macro columns (tag, acc, wlp, wlm with res), the logic channel, the standard cells without fill, and the ports by edge (ingress and responses west, crossbar requests and results east, clock and reset north, scan south). The routed layout of the same database is runs/figures/final_49cae70.png, and that of record 26's database, whose floorplan is the same, runs/figures/final_0330e37.png.
 
 ## Targets and results
 
-Figures are from the run of release 1.0 (record 22): `make signoff` once on a clean clone of commit fa5dfca with an empty build folder. It rebuilt record 20's database exactly (the final DEF is byte for byte the same, and every figure that sign-off records matched), so the table names record 20 where a figure describes how that database was made. The run gave **SIGNOFF PASS for `rcc`** (28 checks) and **for `rcc_b`** (29 checks), and `--release` passed for both. The project's own checks passed except the clock skew over all sinks, so `make signoff` ended with an error, and that miss stays in signoff/pending. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The A stepping's figures are from record 26: the chain with the clock ECO, built on this machine from an empty build folder (flow of commit a1e66df to detailed routing, commit 0330e37 for the clock ECO's route, the timing ECO and the finish stage), and one `signoff run signoff/rcc.toml --record` on its database, which gave **SIGNOFF PASS for `rcc`** (28 checks). The project's own checks on that database all pass, the skew over all sinks among them (57.3 ps at SS against the project's own 60 ps). It is not a release run: commit e4cdc6b changed the ECO route's handling of a last pass after the A chain had run (record 26 says how the stamps were brought up to date), and a clean `make signoff` at that commit has not been run. Rows marked release 1.0 are from `make signoff` on a clean clone of commit fa5dfca (record 22), which gave SIGNOFF PASS for `rcc` and `rcc_b` with `--release` passing for both, on the database before the clock ECO. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
-| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +6.9 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); +8.1 ps was missing on the routed database before the timing ECO | release 1.0 |
-| Hold, 8 ps uncertainty, also at FF | +5.8 ps at FF in both modes (`l2_destination[5]_reg` into a macro write data pin) | release 1.0 |
-| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | release 1.0 |
-| L1 hit and allocate path keeps 60 ps for the B stepping | +451.4 ps through the kept L1 combine enable (`make check-l1-slack`) | release 1.0 |
-| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | release 1.0 |
-| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | release 1.0 |
-| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,130 standard cells after routing, 1,705 hold cells at the clock tree, 197 at global routing | release 1.0 |
-| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | release 1.0 |
-| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | release 1.0 |
-| SLVT at most 25% of cells | 3.50% (`make check-slvt`) | release 1.0 |
-| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | release 1.0 |
-| Standard-cell idle power at most 15% of full load | 14.3% (3.010 of 20.982 mW, typical corner, extracted parasitics; `make check-idle-power`), up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | release 1.0 |
-| Clock slew within 60 ps (sign-off `clocks`) | 31.8 ps worst at TT, 0 of 10,551 pins over | release 1.0 |
-| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.6 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks **124.5 ps** at SS against the project's own 60 ps, registers alone 83.7 ps, a miss | release 1.0 |
-| Signal routing on M1 to M7 | M2 to M7, 690 mm; the router reached 0 violations in its fifth iteration after 55 minutes on 12 threads (15,572 after iteration 0; 52 minutes in record 20), and sign-off `routing` found 0 opens, shorts and rule violations | release 1.0 |
-| Static IR drop within 3% per rail | VDD 2.86%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | release 1.0 |
-| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,225 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | release 1.0 |
-| Standard-cell and macro power | 51.9 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | release 1.0 |
+| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +5.1 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); -8.0 ps on the clock ECO's database before the timing ECO (+6.9 ps in release 1.0) | record 26 |
+| Hold, 8 ps uncertainty, also at FF | +5.1 ps at FF in both modes (`member_read_address[2]_reg` into a macro pin); -5.6 ps before the timing ECO | record 26 |
+| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | record 26 |
+| L1 hit and allocate path keeps 60 ps for the B stepping | +451.9 ps through the kept L1 combine enable (`make check-l1-slack`) | record 26 |
+| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 26 |
+| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | record 26 |
+| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,284 standard cells after the timing ECO (82 added by the clock ECO, 83 added or resized by the timing ECO, 75 of them hold buffers); 1,705 hold cells at the clock tree and 197 at global routing in release 1.0 | record 26 |
+| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | record 26 |
+| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | record 26 |
+| SLVT at most 25% of cells | 3.49% (`make check-slvt`) | record 26 |
+| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | record 26 |
+| Standard-cell idle power at most 15% of full load | 14.3% (3.016 of 21.028 mW on the first chain's database of record 26, typical corner, extracted parasitics; `make check-idle-power`), 14.3% in release 1.0, up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | record 26 |
+| Clock slew within 60 ps (sign-off `clocks`) | 31.9 ps worst at TT, 0 of 10,551 pins over | record 26 |
+| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.5 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks 57.3 ps at SS and 43.9 ps at FF against the project's own 60 ps, after the clock ECO (124.5 ps at SS in release 1.0) | record 26 |
+| Signal routing on M1 to M7 | M2 to M7, 691 mm; the router reached 0 violations in its fifth iteration after 50 minutes on 12 threads (15,572 after iteration 0), the clock ECO's 162 nets and the timing ECO's 168 were routed alone in 19 and 16 minutes, and sign-off `routing` found 0 opens, shorts and rule violations | record 26 |
+| Static IR drop within 3% per rail | VDD 2.87%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | record 26 |
+| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,248 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | record 26 |
+| Standard-cell and macro power | 52.0 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | record 26 |
 
 | Target, B stepping (specification) | Measured, B stepping | Run |
 |---|---|---|
@@ -41,7 +41,7 @@ Figures are from the run of release 1.0 (record 22): `make signoff` once on a cl
 | Scan and reset | shift through every chain and four-state reset on the B netlist | release 1.0 |
 | Power | 51.8 mW on the busy window at TT (estimate) | release 1.0 |
 
-signoff/pending keeps the project's own miss (clock skew over all sinks).
+signoff/pending is empty: the project's own clock skew miss of release 1.0 is closed by the clock ECO (record 26). The B rows are release 1.0's until the B stepping of record 26's database has its own sign-off run (Status, below).
 
 ## Status
 
@@ -52,10 +52,11 @@ Closed:
 - The Snakefly-RCC specification, interface note, integration notes and design review table (in doc/), with two Murphi protocol models (`make model`). Each review finding names the run that covers it, and those runs pass.
 - The whole RTL, with the three nets of the B stepping kept by name (L1 combine enable, the return stage's drop, `STATUS` bit 0) and the egress and response queues sharing one module.
 - A self-checking testbench with a reference model (ten runs, about 25 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the B stepping's patched RTL the draw of record 20 left 8, 26, 30 and 99 as well; bench steps added after release 1.0 (commit 10c566b) catch them, and `signoff run --only bench,mutants` of both steppings on that bench gives 29 of 30 and 19 of 20 with 12 and 104 left (runs/, known weaknesses). The seed 2 draw on the RTL of 7d59ecc gave 29 of 30 and 17 of 20, and with the `resources` step of commit 344c4f5, which catches its draw 5 in the scanner's close pick, it gives 30 of 30 and 17 of 20 (runs/, known weaknesses). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
-- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the timing ECO on the routed database with its nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
+- Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the clock ECO and the timing ECO on the routed database with their nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
-- Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for each. The build reproduces record 20's database exactly. The whole target took 5 h 42 min and ends with an error, because the own clock check fails (Open, below). signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
+- Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for each. The build reproduces record 20's database exactly. The whole target took 5 h 42 min and ended with an error, because the own clock check failed (closed since by the clock ECO, record 26). signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
 - The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0).
+- Skew over all sinks within the project's own 60 ps: 57.3 ps at SS and 43.9 ps at FF on record 26's signed-off database, from 124.5 ps in release 1.0. A clock ECO on the routed database (`make clock_eco`, records 25 and 26) reads the routed arrivals from the extraction, puts a buffer beside each wait list bank gate placed far from its registers, takes out a balance buffer whose sinks are all late and delays the early macro clock pins and leaf buffers (82 cells, 162 nets routed alone); the timing ECO starts from its database. Records 09, 12, 16 and 21 had tried to balance the tree before routing. The ECO route now keeps a released net with the net it blocked, and a short left after its last pass fails the stage (record 26: the first chain through the clock ECO left one short, found by sign-off `routing` and `lvs`).
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - Static IR drop within 3% on both rails with the bump map of a package and the M7 to M9 mesh of record 12.
@@ -66,9 +67,9 @@ Closed:
 
 Open:
 
-- Skew over all sinks is 124.5 ps at SS on the routed database against the project's own 60 ps (registers alone 83.7 ps), although sign-off's port skew and clock slew pass. It is the one own check that fails, so `make signoff` ends with an error. Records 09, 12, 16 and 21 tried balance buffers, chains by location, a measured balance step, the macro clock pins as balance loads, gate buffers beside far gates and a shorter delay chain. Record 21 finds the latest sinks behind wait list bank gates placed 44 to 85 um from their registers and the earliest at three macro clock pins, and its best trial reaches 81.9 ps at global routing, but with a port register 32.0 ps from the mean, a hold miss and 334 more hold cells, so it was not taken. A clock ECO on the routed database (record 25, `make clock_eco`) mends the far gates with a buffer beside each, takes out an all-late balance buffer and delays early macro pins and early leaf buffers: 56.9 ps at SS and 43.8 ps at FF, port registers within 20.4 ps, and `make check-clock` passes on its database. Its first form (55.1 ps) failed sign-off's clock slew, and the fourth has not been through the finish stage or a sign-off run, so it is not in the chain to GDS yet. The row stays in signoff/pending with those figures.
+- A clean `make signoff` at commit e4cdc6b, the release run of the chain with the clock ECO, has not been run. Record 26's build ran the chain from an empty folder, but the ECO route's script changed twice while it ran, and its stamps were brought up to date by hand after the second change (record 26).
 - Hold cells are not in the hundreds: 1,705 after the tree and 197 more at global routing. By the pin they delay, 557 are on input port paths (the port budgets count from a reference register, and the hold check pays the 5% derate on both its clock and the capturing one), 436 on shift paths (uncertainty and margin against a short clock-to-QN), 269 at macro pins and the rest on register paths. Records 12 and 16 took them from 7,823 to 1,705 with chains ordered by the clock tree and one buffer behind each gate, and record 21's trial of input capture registers clocked 15 ps early saved only 30.
-- The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +6.9 ps after the timing ECO, so the margin for later ECO rounds rests on that stage.
+- The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +5.1 ps after the clock ECO and the timing ECO (record 26), so the margin for later ECO rounds rests on that stage.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
@@ -82,7 +83,8 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
 | `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N with one pass over every worker first, and writes no snapshots itself; `ROUTE_SCHEDULE=repair` goes from iteration 0 to the repair iterations (no snapshots, no time saved in record 15). The router reached zero violations in 52 minutes in record 20. Give the router's threads as `ROUTE_THREADS`: `THREADS` on make's command line overrides it |
-| `make eco` | the timing ECO on the routed database (`build/rcc/5_3_eco.odb`) on `ECO_THREADS` threads (12), which the finish stage reads |
+| `make clock_eco` | the clock ECO on the routed database from its extraction (`build/rcc/5_2_clock.odb`) on `ECO_THREADS` threads (12), its nets routed alone |
+| `make eco` | the timing ECO on the clock ECO's database (`build/rcc/5_3_eco.odb`) on `ECO_THREADS` threads (12), which the finish stage reads |
 | `make views` | the hand-off views in `build/rcc/views/` with a manifest: Liberty, SPEF and the SDC of both modes for each corner, the abstract LEF, netlist and GDS; `VIEWS_FROM` names another routed database's folder |
 | `make views-check`, `views-check-fault` | each view read back without the database: netlist, SPEF and SDC timed alone against the database's slack, the Liberty views, the LEF and GDS against the DEF; the fault target must see a cut SPEF and a swapped fast view fail |
 | `make b-views` | the same views and check for a routed B database (`B_VIEWS_FROM`) in `build/rcc_b/views/` |
