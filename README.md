@@ -70,8 +70,8 @@ Open:
 - A clean `make signoff` at commit e4cdc6b, the release run of the chain with the clock ECO, has not been run. Record 26's build ran the chain from an empty folder, but the ECO route's script changed twice while it ran, and its stamps were brought up to date by hand after the second change (record 26).
 - Hold cells are not in the hundreds: 1,705 after the tree and 197 more at global routing. By the pin they delay, 557 are on input port paths (the port budgets count from a reference register, and the hold check pays the 5% derate on both its clock and the capturing one), 436 on shift paths (uncertainty and margin against a short clock-to-QN), 269 at macro pins and the rest on register paths. Records 12 and 16 took them from 7,823 to 1,705 with chains ordered by the clock tree and one buffer behind each gate, and record 21's trial of input capture registers clocked 15 ps early saved only 30.
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +5.1 ps after the clock ECO and the timing ECO (record 26), so the margin for later ECO rounds rests on that stage.
-- The B stepping on record 26's A database has not been through its sign-off run yet (in progress when this was written); the B rows above are release 1.0's.
-- After the ECO route's last pass only a short fails the stage; other rule markers against held wires are left to sign-off's `routing` check. The B stepping's route on record 26's database ends with two end-of-line keep-out markers of that kind, which were not read against the finished layout.
+- The B stepping on record 26's A database: its first `signoff run` failed only on the missing copy of the B bench, which the hand-run chain had not made (its routing, clocks, slack, drc, lvs, frozen and equiv passed), and the second run had not finished when this was written; the B rows above are release 1.0's.
+- After the ECO route's last pass only a short fails the stage; other rule markers against held wires are left to sign-off's `routing` check. The B stepping's route on record 26's database ends with two end-of-line keep-out markers of that kind; sign-off `routing` of the B layout passed with them, and they were not read by hand.
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
