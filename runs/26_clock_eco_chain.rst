@@ -95,6 +95,6 @@ The B stepping on this database
 
 The B stepping's metal ECO on the first chain's database stopped in its route with ``[ERROR STA-0341] incomplete command at end of file``: the route script was edited while the session was reading it. On the second chain's database its route ended the last pass with the two end-of-line keep-out markers above, which commit 0330e37 turned into a failure and commit e4cdc6b leaves to sign-off. With commit e4cdc6b the B stepping was built on the signed-off A database (``make b-gds b-synth``, 9 min 15 s): 4 spare cells and 11 nets as in release 1.0, its 10 nets routed in two passes of one window (206 s and 315 s on 3 threads), and the last pass ended with ``ECO route: violations left after the last pass, none a short, for sign-off's routing check: Lef58EolKeepOut 2``.
 
-Beside it, ``make -k views-check b-views b-checks b-timing``: the A and B views read back and timed alone (``views-check A``, ``views-check B``: CHECK PASS), the XOR below M1 against the A GDS (CHECK PASS) and its fault case (a moved cell caught), and the ECO's fault case (caught).
+Beside it, ``make -k views-check b-views b-checks b-timing``: the A and B views read back and timed alone (``views-check A``, ``views-check B``: CHECK PASS), the XOR below M1 against the A GDS (CHECK PASS) and its fault case (a moved cell caught), the ECO's fault case (caught), ``make b-route-check`` (``10 nets rerouted and 0 released, 69532 kept their wires, 0 others changed``; fill unchanged; ``violations 92 before, 92 after, 0 new, 0 gone, 0 on rerouted nets``: CHECK PASS, so the router's checker on the finished layout does not find the two end-of-line markers either) and its fault case (a blockage over the combine enable's wire: caught), scan shift and four-state reset on the B netlist, and ``make b-timing``: the ECO's nets at least +73.3 ps setup and +31.4 ps hold. The target ended with status 0.
 
 The first ``signoff run signoff/rcc_b.toml --record -j 6`` on it ended ``SIGNOFF FAIL rcc_b (not signed off): 21 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals``, all from ``fail files: 1 named files do not exist: build/b/tb/model/rcc_model.sv``: the B bench is a patched copy that ``make signoff`` makes first (``build/b/tb/patched``), and the hand-run chain of this record did not. ``routing`` passed in that run (5 of 5: no open, short or rule violation), so the two end-of-line keep-out markers of the ECO route's scratch copy are not violations of the finished B layout by sign-off's count, and ``clocks``, ``slack`` (setup +5.144 ps, hold +5.115 ps), ``drc``, ``lvs``, ``frozen`` and ``equiv`` passed. A second run with the bench copy made was running when this was written.
