@@ -97,4 +97,16 @@ The B stepping's metal ECO on the first chain's database stopped in its route wi
 
 Beside it, ``make -k views-check b-views b-checks b-timing``: the A and B views read back and timed alone (``views-check A``, ``views-check B``: CHECK PASS), the XOR below M1 against the A GDS (CHECK PASS) and its fault case (a moved cell caught), the ECO's fault case (caught), ``make b-route-check`` (``10 nets rerouted and 0 released, 69532 kept their wires, 0 others changed``; fill unchanged; ``violations 92 before, 92 after, 0 new, 0 gone, 0 on rerouted nets``: CHECK PASS, so the router's checker on the finished layout does not find the two end-of-line markers either) and its fault case (a blockage over the combine enable's wire: caught), scan shift and four-state reset on the B netlist, and ``make b-timing``: the ECO's nets at least +73.3 ps setup and +31.4 ps hold. The target ended with status 0.
 
-The first ``signoff run signoff/rcc_b.toml --record -j 6`` on it ended ``SIGNOFF FAIL rcc_b (not signed off): 21 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals``, all from ``fail files: 1 named files do not exist: build/b/tb/model/rcc_model.sv``: the B bench is a patched copy that ``make signoff`` makes first (``build/b/tb/patched``), and the hand-run chain of this record did not. ``routing`` passed in that run (5 of 5: no open, short or rule violation), so the two end-of-line keep-out markers of the ECO route's scratch copy are not violations of the finished B layout by sign-off's count, and ``clocks``, ``slack`` (setup +5.144 ps, hold +5.115 ps), ``drc``, ``lvs``, ``frozen`` and ``equiv`` passed. A second run with the bench copy made was running when this was written.
+The first ``signoff run signoff/rcc_b.toml --record -j 6`` on it ended ``SIGNOFF FAIL rcc_b (not signed off): 21 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals``, all from ``fail files: 1 named files do not exist: build/b/tb/model/rcc_model.sv``: the B bench is a patched copy that ``make signoff`` makes first (``build/b/tb/patched``), and the hand-run chain of this record did not. ``routing`` passed in that run (5 of 5: no open, short or rule violation), so the two end-of-line keep-out markers of the ECO route's scratch copy are not violations of the finished B layout by sign-off's count, and ``clocks``, ``slack`` (setup +5.144 ps, hold +5.115 ps), ``drc``, ``lvs``, ``frozen`` and ``equiv`` passed. A second run, after ``make build/b/tb/patched`` made the bench copy (started 23:23, 51 minutes beside the B own checks)::
+
+    PASS  frozen       8 of 8 items passed: 0 changes to placement, base layers, clock tree, ports, pins, pin order, outline, V0
+    PASS  routing      5 of 5 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           VDD 2.831 %, VSS 2.6149 % (at most 3)
+    PASS  goals        0 cells added, resized or moved; die 27,869 um2, height over width 1.9982
+    SIGNOFF PASS rcc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +5.144 ps, hold +5.115 ps, 51.80 mW at TT on the busy window, 60,738 cells after synthesis of the B RTL.
+
+So both steppings of the chain with the clock ECO are signed off, and every own check of both passes. ``--release`` was not run on either, and the build was not one ``make signoff`` from a clean checkout (the README's open list).

@@ -320,7 +320,7 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 5.1
      - 0
      - 0 (router, both ECO routes, sign-off ``routing``)
-     - 68,284 cells, 57.2%; SIGNOFF PASS for ``rcc``; skew over all sinks 57.3 ps at SS, every own check passes
+     - 68,284 cells, 57.2%; SIGNOFF PASS for ``rcc`` and ``rcc_b``; skew over all sinks 57.3 ps at SS, every own check passes
 
 Records
 -------
@@ -350,7 +350,7 @@ Records
 - 23: the 92 markers of ``make b-route-check`` on record 20's A database, traced to the router's checker, whose workers load shapes up to a 4 um halo set by the clock tree's non-default rules and report where a via is loaded without its wire. The layout there is within the design rules.
 - 24: CI run time: both supplies checked side by side, a faster search for the spares' coverage and the early sign-off beside the reports take CI from 24 min 38 s to 22 min 17 s with the same databases; global placement's timing-driven rounds hold it above 20 minutes. A later run on a clean clone of 7d0da42 passed in 17 min 28 s with a flow run beside it.
 - 25: Clock ECO on the routed database, four variants (trial, ``make clock_eco``, not in the chain to GDS): the first reached 55.1 ps but failed sign-off's clock slew on a moved buffer's leaf wire; the fourth reaches 56.9 ps at SS and 43.8 ps at FF and passes ``make check-clock``, and has not been through a sign-off run.
-- 26: the clock ECO in the chain to GDS, built from an empty folder: the first chain failed sign-off ``routing`` and ``lvs`` on one short that the ECO route left (a released net routed in another window than the net it blocked); with the fix, SIGNOFF PASS for ``rcc`` and every own check passes, the skew over all sinks 57.3 ps at SS.
+- 26: the clock ECO in the chain to GDS, built from an empty folder: the first chain failed sign-off ``routing`` and ``lvs`` on one short that the ECO route left (a released net routed in another window than the net it blocked); with the fix, SIGNOFF PASS for ``rcc`` and, on its B stepping, for ``rcc_b``; every own check of both passes, the skew over all sinks 57.3 ps at SS.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 

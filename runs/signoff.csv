@@ -19,6 +19,12 @@ rcc,setup_slack_ns,0.005135
 rcc,synth_cells,60879
 rcc,timed_endpoints,47472
 rcc,wire_length_um,690524
+rcc_b,bench_busy_end_ns,15690.3
+rcc_b,bench_busy_start_ns,4571.15
+rcc_b,bench_cycles,16237
+rcc_b,bench_idle_end_ns,18055.5
+rcc_b,bench_idle_start_ns,15831.5
+rcc_b,bench_requests_per_cycle,1
 rcc_b,cell_area_um2,9878.88
 rcc_b,core_area_um2,25866.3
 rcc_b,die_area_um2,27868.8
@@ -28,6 +34,7 @@ rcc_b,exceptions,6
 rcc_b,hold_slack_ns,0.005115
 rcc_b,max_delays_ns,0.5
 rcc_b,period_ns,1.111
+rcc_b,power_mw,51.8036
 rcc_b,setup_slack_ns,0.005144
 rcc_b,synth_cells,60738
 rcc_b,timed_endpoints,47474

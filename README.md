@@ -8,7 +8,7 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-The A stepping's figures are from record 26: the chain with the clock ECO, built on this machine from an empty build folder (flow of commit a1e66df to detailed routing, commit 0330e37 for the clock ECO's route, the timing ECO and the finish stage), and one `signoff run signoff/rcc.toml --record` on its database, which gave **SIGNOFF PASS for `rcc`** (28 checks). The project's own checks on that database all pass, the skew over all sinks among them (57.3 ps at SS against the project's own 60 ps). It is not a release run: commit e4cdc6b changed the ECO route's handling of a last pass after the A chain had run (record 26 says how the stamps were brought up to date), and a clean `make signoff` at that commit has not been run. Rows marked release 1.0 are from `make signoff` on a clean clone of commit fa5dfca (record 22), which gave SIGNOFF PASS for `rcc` and `rcc_b` with `--release` passing for both, on the database before the clock ECO. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The A stepping's figures are from record 26: the chain with the clock ECO, built on this machine from an empty build folder (flow of commit a1e66df to detailed routing, commit 0330e37 for the clock ECO's route, the timing ECO and the finish stage), and one `signoff run signoff/rcc.toml --record` on its database, which gave **SIGNOFF PASS for `rcc`** (28 checks), and the B stepping's metal ECO of that database, whose `signoff run signoff/rcc_b.toml --record` gave **SIGNOFF PASS for `rcc_b`** (29 checks). The project's own checks of both steppings all pass, the skew over all sinks among them (57.3 ps at SS against the project's own 60 ps). It is not a release run: commit e4cdc6b changed the ECO route's handling of a last pass after the A chain had run (record 26 says how the stamps were brought up to date), and a clean `make signoff` at that commit has not been run. Rows marked release 1.0 are from `make signoff` on a clean clone of commit fa5dfca (record 22), which gave SIGNOFF PASS for `rcc` and `rcc_b` with `--release` passing for both, on the database before the clock ECO. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
@@ -33,15 +33,15 @@ The A stepping's figures are from record 26: the chain with the clock ECO, built
 
 | Target, B stepping (specification) | Measured, B stepping | Run |
 |---|---|---|
-| Saturating add and sticky error flag as a metal-only ECO, each change at most 30 gates, spares only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop already on the ungated clock and a scan chain; 4 spares and 11 nets in all, 10 nets rerouted alone; no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8, `goals` 7 of 7) | release 1.0 |
-| B netlist equivalent to the patched RTL | sign-off `equiv` against the B RTL synthesized by the A flow's script | release 1.0 |
-| Layers below M1 unchanged | XOR clean against the A GDS (`make b-xor`), and a moved cell in a scratch copy is caught | release 1.0 |
-| Core clock 1111 ps at SS, hold at FF | +6.9 ps setup, +5.8 ps hold as for A; the ECO's nets at least +73.6 ps setup and +31.4 ps hold (`make b-timing`) | release 1.0 |
-| Routing | sign-off `routing` clean, and no new rule violation in the bands around the rerouted wires (`make b-route-check`) | release 1.0 |
-| Scan and reset | shift through every chain and four-state reset on the B netlist | release 1.0 |
-| Power | 51.8 mW on the busy window at TT (estimate) | release 1.0 |
+| Saturating add and sticky error flag as a metal-only ECO, each change at most 30 gates, spares only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop already on the ungated clock and a scan chain; 4 spares and 11 nets in all, 10 nets rerouted alone; no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8, `goals` 7 of 7) | record 26 |
+| B netlist equivalent to the patched RTL | sign-off `equiv` against the B RTL synthesized by the A flow's script | record 26 |
+| Layers below M1 unchanged | XOR clean against the A GDS (`make b-xor`), and a moved cell in a scratch copy is caught | record 26 |
+| Core clock 1111 ps at SS, hold at FF | +5.1 ps setup, +5.1 ps hold as for A; the ECO's nets at least +73.3 ps setup and +31.4 ps hold (`make b-timing`) | record 26 |
+| Routing | sign-off `routing` clean, and no new rule violation in the bands around the rerouted wires (`make b-route-check`) | record 26 |
+| Scan and reset | shift through every chain and four-state reset on the B netlist | record 26 |
+| Power | 51.8 mW on the busy window at TT (estimate) | record 26 |
 
-signoff/pending is empty: the project's own clock skew miss of release 1.0 is closed by the clock ECO (record 26). The B rows are release 1.0's until the B stepping of record 26's database has its own sign-off run (Status, below).
+signoff/pending is empty: the project's own clock skew miss of release 1.0 is closed by the clock ECO (record 26). The B rows give record 26's figures where its runs made them, and release 1.0's for what they did not measure again.
 
 ## Status
 
@@ -55,7 +55,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the clock ECO and the timing ECO on the routed database with their nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
 - Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for each. The build reproduces record 20's database exactly. The whole target took 5 h 42 min and ended with an error, because the own clock check failed (closed since by the clock ECO, record 26). signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
-- The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0).
+- The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0). The same holds for the B stepping of record 26's database with the clock ECO (its first sign-off run failed only on the B bench copy that the hand-run chain had not made; the second passed).
 - Skew over all sinks within the project's own 60 ps: 57.3 ps at SS and 43.9 ps at FF on record 26's signed-off database, from 124.5 ps in release 1.0. A clock ECO on the routed database (`make clock_eco`, records 25 and 26) reads the routed arrivals from the extraction, puts a buffer beside each wait list bank gate placed far from its registers, takes out a balance buffer whose sinks are all late and delays the early macro clock pins and leaf buffers (82 cells, 162 nets routed alone); the timing ECO starts from its database. Records 09, 12, 16 and 21 had tried to balance the tree before routing. The ECO route now keeps a released net with the net it blocked, and a short left after its last pass fails the stage (record 26: the first chain through the clock ECO left one short, found by sign-off `routing` and `lvs`).
 - Clock slew within sign-off's 60 ps, port registers within 30 ps of the mean, the scan port buffers after the second stitch, and the spread of spares, each mended at its cause (gates split by span, macro gates beside their pins, long clock nets split after the tree, spare clusters added for reach).
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
@@ -67,10 +67,9 @@ Closed:
 
 Open:
 
-- A clean `make signoff` at commit e4cdc6b, the release run of the chain with the clock ECO, has not been run. Record 26's build ran the chain from an empty folder, but the ECO route's script changed twice while it ran, and its stamps were brought up to date by hand after the second change (record 26).
+- A clean `make signoff` at commit e4cdc6b, the release run of the chain with the clock ECO, has not been run, nor `--release` on record 26's runs. Record 26's build ran the chain from an empty folder, but the ECO route's script changed twice while it ran, and its stamps were brought up to date by hand after the second change (record 26).
 - Hold cells are not in the hundreds: 1,705 after the tree and 197 more at global routing. By the pin they delay, 557 are on input port paths (the port budgets count from a reference register, and the hold check pays the 5% derate on both its clock and the capturing one), 436 on shift paths (uncertainty and margin against a short clock-to-QN), 269 at macro pins and the rest on register paths. Records 12 and 16 took them from 7,823 to 1,705 with chains ordered by the clock tree and one buffer behind each gate, and record 21's trial of input capture registers clocked 15 ps early saved only 30.
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block closes setup by +5.1 ps after the clock ECO and the timing ECO (record 26), so the margin for later ECO rounds rests on that stage.
-- The B stepping on record 26's A database: its first `signoff run` failed only on the missing copy of the B bench, which the hand-run chain had not made (its routing, clocks, slack, drc, lvs, frozen and equiv passed), and the second run had not finished when this was written; the B rows above are release 1.0's.
 - After the ECO route's last pass only a short fails the stage; other rule markers against held wires are left to sign-off's `routing` check. The B stepping's route on record 26's database ends with two end-of-line keep-out markers of that kind; sign-off `routing` of the B layout passed with them, and they were not read by hand.
 - Known weaknesses are listed with the table of runs in runs/.
 
