@@ -322,10 +322,12 @@ final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final_func_summary.txt $(BUILD)/r
 
 # SIGN-OFF
 # Every result from a clean checkout: both steppings to GDS with their views,
-# a whole sign-off run of each, the release bars for each run that passes,
-# and the project's own checks on both, which run beside the sign-off runs
-# (their log is printed at the end). Every verdict is printed, and any one
-# failing fails the target.
+# one whole sign-off run of each under the release bars, which writes its
+# figures to runs/signoff.csv, and the project's own checks on both, which run
+# beside the sign-off runs (their log is printed at the end). The sign-off
+# runs go one at a time: two of them and the own checks together ran this
+# machine's memory out. Every verdict is printed, and any one failing fails
+# the target.
 SIGNOFF_JOBS ?= 6
 
 signoff: final views b-gds b-synth
@@ -334,14 +336,8 @@ signoff: final views b-gds b-synth
 	{ $(MAKE) -k --no-print-directory check-reset own-checks views-check b-views b-checks b-timing > build/signoff_own.log 2>&1; \
 	  echo $$? > build/signoff_own.rc; } & \
 	for config in rcc rcc_b; do \
-	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$config.log; \
-	  if tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS'; then \
-	    signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$${config}_release 2>&1 \
-	      | tee build/signoff_$${config}_release.log; \
-	    tail -n 1 build/signoff_$${config}_release.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  else \
-	    status=1; \
-	  fi; \
+	  signoff run signoff/$$config.toml --release --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$config.log; \
+	  tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	wait; \
 	cat build/signoff_own.log; \
