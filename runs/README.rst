@@ -351,6 +351,7 @@ Records
 - 24: CI run time: both supplies checked side by side, a faster search for the spares' coverage and the early sign-off beside the reports take CI from 24 min 38 s to 22 min 17 s with the same databases; global placement's timing-driven rounds hold it above 20 minutes. A later run on a clean clone of 7d0da42 passed in 17 min 28 s with a flow run beside it.
 - 25: Clock ECO on the routed database, four variants (trial, ``make clock_eco``, not in the chain to GDS): the first reached 55.1 ps but failed sign-off's clock slew on a moved buffer's leaf wire; the fourth reaches 56.9 ps at SS and 43.8 ps at FF and passes ``make check-clock``, and has not been through a sign-off run.
 - 26: the clock ECO in the chain to GDS, built from an empty folder: the first chain failed sign-off ``routing`` and ``lvs`` on one short that the ECO route left (a released net routed in another window than the net it blocked); with the fix, SIGNOFF PASS for ``rcc`` and, on its B stepping, for ``rcc_b``; every own check of both passes, the skew over all sinks 57.3 ps at SS.
+- 27: idle power by cell class on record 26's database (``make report-idle-power``, no change to the design or flow): the clock distribution ahead of the gates is 2.00 of the 3.016 mW idle, the 404 balance buffers 0.953 mW of it, and the hold and input buffers on the ingress payload 0.37 mW under the bench's idle noise.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 
@@ -395,7 +396,7 @@ Known weaknesses
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
 - The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone. Record 21 finds the late sinks behind bank gates placed far from their registers and the early ones at three macro clock pins. Its best trial reaches 81.9 ps at global routing but leaves a port register 32.0 ps from the mean and a hold miss of -23.0 ps, so it was not taken. The clock ECO of record 25 reaches 56.9 ps at SS on the routed database, but it is not in the chain to GDS until a sign-off run of it passes.
 - Record 21's third trial repaired hold at global routing to +12.0 ps in the stage's session, and the stage report, reading the database afresh, found -23.0 ps on input paths measured from ``now[5]_reg``, the port budgets' reference register in that report. The step was not explained further.
-- Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 20's, with the clock tree of record 16, against the 15% target. The rise was not analysed.
+- Idle power was 11.7% of busy power on record 10's database and is 14.3% on record 26's, against the 15% target. Record 27 splits it by cell class: 404 balance buffers draw 0.953 mW idle, against 204 in record 09, and about 200 more of them would account for most of the rise, but record 10's classes were not measured, so the attribution is an estimate. Its margin to the target is 0.7 points.
 - The B stepping's mutant draw on the patched RTL (record 20) left 8 (the scanner's upper-half pick term stuck at 0), 12 and 104 (clock gate enables, as in the A draw), 26 and 30 (a way candidate of the L1 allocation search stuck) and 99 (list 108's open-state term of its mark enable stuck at 1), and passed the bars with 26 of 30 and 18 of 20 against 85% and 70%. The draw names the expression but not the unrolled index or search step, so we built copies of the RTL in the build folder in which a plusarg selects the index of 8 and the step of 26 and 30, and ran the sign-off bench on each choice (the files of design.json, and the patched bench with ``+stepping=B`` on the B RTL). Those copies and their scripts are not kept. With the bench of fa5dfca the B runs passed with 8 at each of IDs 0 to 59 and at all IDs at once, with 26 in the third and last steps of the search, with 30 in the last step and with 99, so the draws are among these forms. The steps of commits 83678db and b7d76ad make both steppings fail on every one of them except 26 in the last step. ``make sim`` and ``make sim-b`` pass on the unchanged RTL. The ten A runs now simulate 200,527 cycles where they simulated 187,052 (7% more). Under ``make sim`` they took 24.5 s against 21.2 s at fa5dfca earlier the same night, with the router running beside both.
 
   - 8 keeps one list ID out of the pick's upper half, so its close is picked only when it is the lowest pending ID and none lies above the pointer. Under a backlog of closes the list then waits while other IDs are picked twice, which the close-turn check reports. That check counts only lists that cannot be single requests, and in the B stepping every list of the R4 credit step has a single member of ``4'h2``, so it counts none of them. ``resources`` therefore repeats that step with two-member lists, whose sets are taken in turn so that none fills, and checks that all 128 IDs held one. Both steppings now fail at each of the 128 indices, at 112 in the B stepping with ``close of list ID 112 waited from edge 21830 to 27576 while list ID 10 was served twice, at edges 27335 and 27575``. Index 112 was the only one that the A runs of fa5dfca missed. The interface note leaves the order of merged adds free, so this catch rests on the round-robin pick of the specification, on which the close-turn check is built.

@@ -17,7 +17,7 @@ L1_COMBINE_NET ?= u_lookup.l1_combine_enable
 OWN_CHECKS := check-utilization check-slvt check-spares check-clock check-l1-slack \
 	check-scan-final check-reset-gates-final check-idle-power
 
-.PHONY: check-reset check-reset-gates check-scan check-accept-equiv check-eco-route own-checks $(OWN_CHECKS)
+.PHONY: check-reset check-reset-gates check-scan check-accept-equiv check-eco-route own-checks report-idle-power $(OWN_CHECKS)
 
 define need_python
 	@command -v python3 >/dev/null || { echo "error: python3 is not on PATH"; echo "CHECK FAIL $(1)"; exit 1; }
@@ -140,6 +140,15 @@ check-idle-power:
 	$(call need_python,idle-power)
 	python3 scripts/check_idle_power.py --name idle-power --database $(OWN_DB) --work $(OWN_DIR)/idle_power \
 	  $(if $(IDLE_POWER_MAX),--bound $(IDLE_POWER_MAX))
+
+# Idle and busy power by cell class, from the database copy and the window
+# activities that check-idle-power leaves (a report, not one of the checks).
+report-idle-power:
+	CHECK_DB=$(OWN_DIR)/idle_power/6_final.odb CHECK_SAIF_DIR=$(OWN_DIR)/idle_power \
+	  CHECK_SCOPE=power_window/bench/dut CHECK_REPORT=$(OWN_DIR)/idle_power/classes.txt \
+	  timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/report_idle_power.tcl \
+	  > $(OWN_DIR)/idle_power/classes.log 2>&1 || { tail $(OWN_DIR)/idle_power/classes.log; exit 1; }
+	@cat $(OWN_DIR)/idle_power/classes.txt
 
 # FINAL NETLIST
 check-scan-final:

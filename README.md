@@ -23,7 +23,7 @@ The A stepping's figures are from record 26: the chain with the clock ECO, built
 | Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | record 26 |
 | SLVT at most 25% of cells | 3.49% (`make check-slvt`) | record 26 |
 | Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | record 26 |
-| Standard-cell idle power at most 15% of full load | 14.3% (3.016 of 21.028 mW on the first chain's database of record 26, typical corner, extracted parasitics; `make check-idle-power`), 14.3% in release 1.0, up from 11.7% in record 10 on the older clock tree; the rise has not been analysed | record 26 |
+| Standard-cell idle power at most 15% of full load | 14.3% (3.016 of 21.028 mW on the first chain's database of record 26, typical corner, extracted parasitics; `make check-idle-power`), 14.3% in release 1.0, up from 11.7% in record 10 on the older clock tree; by cell class 2.00 mW of the idle 3.016 is the clock distribution ahead of the gates, 0.953 mW of it in the 404 balance buffers (record 27) | record 26 |
 | Clock slew within 60 ps (sign-off `clocks`) | 31.9 ps worst at TT, 0 of 10,551 pins over | record 26 |
 | Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.5 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks 57.3 ps at SS and 43.9 ps at FF against the project's own 60 ps, after the clock ECO (124.5 ps at SS in release 1.0) | record 26 |
 | Signal routing on M1 to M7 | M2 to M7, 691 mm; the router reached 0 violations in its fifth iteration after 50 minutes on 12 threads (15,572 after iteration 0), the clock ECO's 162 nets and the timing ECO's 168 were routed alone in 19 and 16 minutes, and sign-off `routing` found 0 opens, shorts and rule violations | record 26 |
@@ -93,6 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | `make sim` | the testbench on the RTL with Verilator (`TEST=name` for one run), with a check bound into every clock gate that an enabled gate receives its clock edge |
 | `make b-rtl`, `make sim-b` | the B stepping's RTL (patches in eco/rtl applied to a copy in `build/b`) and its bench with the two B runs (patches in eco/tb); `make sim-b-on-a` and `make sim-b-mutants` show the B runs fail on the A RTL and on mutants |
 | `make model` | the Murphi models, outside CI |
+| `make report-idle-power` | idle and busy power by cell class, from the work folder of `check-idle-power` (record 27) |
 | `make own-checks` | utilization, SLVT, spares, clock, L1 slack, scan shift and four-state reset on the final netlist, and idle power, on `OWN_DB` (default `build/rcc/6_final.odb`) |
 | `make check-reset`, `check-reset-gates`, `check-scan`, `check-floorplan` | the project's own checks of the RTL, the synthesized netlist and the placed database |
 | `make check-accept-equiv` | the proof that the wait list of commit 7d59ecc, which checks a returned result against each list's own state, behaves as that of 31f1b13 beside the return stage (record 14); `ACCEPT_LIST` names another wait list to try |
