@@ -16,7 +16,7 @@ YOSYS    = /usr/bin/time -f '%e' -o $(BUILD)/logs/$(1).seconds \
 	yosys -q -l $(BUILD)/logs/$(1).log -c $(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route clock_eco eco final floorplan-image views views-check views-check-fault signoff ci-place place-ci ci check-floorplan report-endpoints report-clock-tree report-hold-cells clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route clock_eco eco final floorplan-image views views-check views-check-fault signoff signoff-record ci-place place-ci ci check-floorplan report-endpoints report-clock-tree report-hold-cells clean-flow FORCE
 
 all: final
 
@@ -322,12 +322,14 @@ final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final_func_summary.txt $(BUILD)/r
 
 # SIGN-OFF
 # Every result from a clean checkout: both steppings to GDS with their views,
-# one whole sign-off run of each under the release bars, which writes its
-# figures to runs/signoff.csv, and the project's own checks on both, which run
-# beside the sign-off runs (their log is printed at the end). The sign-off
-# runs go one at a time: two of them and the own checks together ran this
-# machine's memory out. Every verdict is printed, and any one failing fails
-# the target.
+# one whole sign-off run of each under the release bars, whose record check
+# compares the run's figures with the committed runs/signoff.csv, and the
+# project's own checks on both, which run beside the sign-off runs (their log
+# is printed at the end). The sign-off runs go one at a time: two of them and
+# the own checks together ran this machine's memory out. Every verdict is
+# printed, and any one failing fails the target. The command refuses to write
+# the record in a release run: after a change that moves the figures,
+# `make signoff-record` writes it in runs of their own.
 SIGNOFF_JOBS ?= 6
 
 signoff: final views b-gds b-synth
@@ -336,13 +338,23 @@ signoff: final views b-gds b-synth
 	{ $(MAKE) -k --no-print-directory check-reset own-checks views-check b-views b-checks b-timing > build/signoff_own.log 2>&1; \
 	  echo $$? > build/signoff_own.rc; } & \
 	for config in rcc rcc_b; do \
-	  signoff run signoff/$$config.toml --release --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$config.log; \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$config.log; \
 	  tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	wait; \
 	cat build/signoff_own.log; \
 	test "$$(cat build/signoff_own.rc 2>/dev/null)" = 0 || { echo "own checks failed (exit $$(cat build/signoff_own.rc 2>/dev/null || echo none))"; status=1; }; \
 	for config in rcc rcc_b; do tail -n 1 build/signoff_$$config.log; done; \
+	test $$status = 0
+
+# The record of both steppings' figures (runs/signoff.csv), in sign-off runs
+# of their own on the built databases.
+signoff-record: final views b-gds b-synth
+	@mkdir -p build
+	@status=0; for config in rcc rcc_b; do \
+	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$${config}_record.log; \
+	  tail -n 1 build/signoff_$${config}_record.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	test $$status = 0
 
 # HAND-OFF VIEWS

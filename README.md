@@ -80,7 +80,8 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on a clean checkout: the flow through global placement on 10 threads, then `signoff run --early` on the placed database on 6 jobs beside the func and shift reports, the floorplan and scan check and the four-state reset simulation, while `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks and `make sim-b` run beside the flow |
-| `make signoff` | both steppings to GDS with their views, one whole `signoff run --release --record` of `signoff/rcc.toml` and of `signoff/rcc_b.toml` (the release bars, with the run's figures written to runs/signoff.csv; until commit c88b6cf a record run and then a release run of each), and the project's own checks on both, which run beside the sign-off runs; the sign-off runs go one at a time, since two of them and the own checks together ran this machine's 47 GB out of memory (record 20). From a clean checkout it took 2 h 40 min to the last B input, and 42 to 47 minutes for each sign-off run (record 22) |
+| `make signoff` | both steppings to GDS with their views, one whole `signoff run --release` of `signoff/rcc.toml` and of `signoff/rcc_b.toml` (the release bars, whose record check compares the figures with the committed runs/signoff.csv; until commit c88b6cf a record run and then a release run of each), and the project's own checks on both, which run beside the sign-off runs; the sign-off runs go one at a time, since two of them and the own checks together ran this machine's 47 GB out of memory (record 20). From a clean checkout it took 2 h 40 min to the last B input, and 42 to 47 minutes for each sign-off run (record 22) |
+| `make signoff-record` | both steppings' figures written to runs/signoff.csv by `signoff run --record`, in runs of their own (the command refuses `--record` in a release run) |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
 | `make detail_route` | detailed routing on `ROUTE_THREADS` threads (12) to convergence, with a snapshot after every iteration in `build/rcc/route_snapshots`; `ROUTE_RESUME=N` goes on from the snapshot after iteration N with one pass over every worker first, and writes no snapshots itself; `ROUTE_SCHEDULE=repair` goes from iteration 0 to the repair iterations (no snapshots, no time saved in record 15). The router reached zero violations in 52 minutes in record 20. Give the router's threads as `ROUTE_THREADS`: `THREADS` on make's command line overrides it |
