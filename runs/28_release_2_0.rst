@@ -15,7 +15,7 @@ The own checks had started beside them, and that make was stopped by hand at 04:
 The build
 ---------
 
-From the first invocation's stage times (``build/rcc/logs/*.seconds``) and file times. Only short report sessions (record 27, 2 threads) shared the machine, during global placement.
+From the first invocation's stage times (``build/rcc/logs/*.seconds``) and file times. Only short report sessions (record 27, 2 threads) during global placement, and a GDS XOR on one thread from the views to the first release run, shared the machine.
 
 .. list-table::
    :header-rows: 1
