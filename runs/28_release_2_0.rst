@@ -80,4 +80,16 @@ The own checks ran beside the release runs (``build/signoff_own.log``, exit 0) a
 Not run
 -------
 
-The B stepping's GDS was not compared with record 26's by XOR, and CI (``.ci/run``) was not part of this run. The layout picture of record 26 (runs/figures/final_0330e37.png) stands for this database, whose DEF is the same.
+CI (``.ci/run``) was not part of this run. The B stepping's GDS was compared with record 26's after it (below). The layout picture of record 26 (runs/figures/final_0330e37.png) stands for this database, whose DEF is the same.
+
+After the release
+-----------------
+
+Both B databases, this release's (build folder of the fresh clone) and record 26's, have the same ``6_final.def`` and ``6_final.v`` (``md5sum``: fc4e075dd5f4cc93... and 4ffb4c76c7c5d5b1... for both), and ``strmxor`` over every layer of the two B GDS files (one thread, the machine otherwise idle but for the next release build's synthesis and placement) reported ``No differences found``.
+
+The two end-of-line keep-out markers that the B route's last pass left (record 26, ``build/rcc_b/reports/5_eco_route_step2_drc.rpt``) were read against the finished B layout, from its DEF (every net's wire within 0.25 um of each marker, M1 to M4):
+
+- ``Lef58EolKeepOut`` on M2, the line from (15.620, 151.362) to (15.620, 151.380) um, sources three obstructions and ``net10804``. ``net10804`` comes down from M3 by a ``VIA23`` at (15.525, 151.389) and runs on M2 to a ``VIA12`` at (15.597, 151.389), with a patch from 15.611 to 15.620 um; the marker lies on the line through that line end's east edge, just below it. The nearest other M2 shapes are the VDD follow-pin rail 63 nm above the wire and the ``VIA23`` landing of ``_016713_`` at (15.525, 151.245) um.
+- ``Lef58EolKeepOut`` on M3, the box (25.146, 154.267) to (25.164, 154.276) um, sources eight obstructions and ``u_lookup.l1_combine_enable``. It lies on the combine enable's M3 line end above its ``VIA23`` at (25.137, 154.251), whose patches reach 154.268 and 154.276 um, with the centre line of ``_003214_``'s M3 wire 36 nm to the west of the enable's and ``_031311_``'s via stack to its east.
+
+The router's checker over the bands of the finished B layout that hold both places (``make b-route-check``, record 26) reports no marker at either place and none on a rerouted net (92 markers before and after the ECO, all on held nets), and sign-off ``routing`` passed. The markers' other sources are obstructions of the scratch copy, in which every held wire is cut into one blockage per shape; that copy is not kept, so which held shapes they stood for was not recovered, and why the checker flags them there and not on the finished layout is not shown.

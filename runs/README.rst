@@ -368,7 +368,7 @@ The picture figures/place_c1a8232.png and the excerpts in reports/ named after c
 Known weaknesses
 ----------------
 
-- The ECO route (``flow/eco_route.tcl``) routes in a scratch copy where every other wire is an obstruction. After its last pass a short fails the stage, since record 26 found one that the loop had copied into the chain, but other rule markers against those obstructions are listed and left to sign-off's ``routing`` check; the B stepping's route on record 26's database ends with two end-of-line keep-out markers, with which sign-off ``routing`` of the B layout passed; they were not read by hand.
+- The ECO route (``flow/eco_route.tcl``) routes in a scratch copy where every other wire is an obstruction. After its last pass a short fails the stage, since record 26 found one that the loop had copied into the chain, but other rule markers against those obstructions are listed and left to sign-off's ``routing`` check; the B stepping's route on record 26's database ends with two end-of-line keep-out markers, with which sign-off ``routing`` of the B layout passed. Read by hand on the finished layout (record 28), neither is found there by the router's checker; the held shapes that the scratch copy's obstructions stood for were not recovered.
 - The project's clock check counted 798 port registers and the sign-off command 826. The own check now finds them with the timer, registers that start or end a timed path at a port, scan chain ends included, and counts 826 on record 10's database with ``slot_free_count[5]_reg`` worst at 30.4 ps, as the command does. The two lists were compared by count and worst register, not name by name.
 - The hold cells are 2,672 after the tree on record 12's pass, not yet in the hundreds: interface inputs, macro pins and register paths across a 472 ps tree take most of them.
 - The skew over all sinks rose to 89.4 ps at SS on record 12's snapshot (71.2 ps in record 10), with the balance chains split into 20 um bins, and to 140.2 ps on record 13's (registers alone 84.1 ps). The balance stage does not balance the macro clock pins, and registers behind one unit gate differ by up to 37.7 ps because its bank gates' subtrees differ (record 13).
