@@ -330,6 +330,15 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 0
      - 0 (router, both ECO routes, sign-off ``routing``)
      - record 26's database again (same DEF, GDS equal by XOR); SIGNOFF PASS under ``--release`` for ``rcc`` and ``rcc_b``; every own check passes
+   * - release 2.1: one ``make signoff`` from a clean checkout (record 29)
+     - 8c867b9
+     - both steppings to GDS, two release runs, own checks
+     - 5.1
+     - 0
+     - 5.1
+     - 0
+     - 0 (router, both ECO routes, sign-off ``routing``)
+     - record 26's database again (same DEF, A GDS equal by XOR); SIGNOFF PASS under ``--release`` for ``rcc`` and ``rcc_b``; every own check passes; exit 0 in 4 h 42 min
 
 Records
 -------
@@ -362,6 +371,7 @@ Records
 - 26: the clock ECO in the chain to GDS, built from an empty folder: the first chain failed sign-off ``routing`` and ``lvs`` on one short that the ECO route left (a released net routed in another window than the net it blocked); with the fix, SIGNOFF PASS for ``rcc`` and, on its B stepping, for ``rcc_b``; every own check of both passes, the skew over all sinks 57.3 ps at SS.
 - 27: idle power by cell class on record 26's database (``make report-idle-power``, no change to the design or flow): the clock distribution ahead of the gates is 2.00 of the 3.016 mW idle, the 404 balance buffers 0.953 mW of it, and the hold and input buffers on the ingress payload 0.37 mW under the bench's idle noise.
 - 28: release 2.0: ``make signoff`` from a fresh clone and an empty build folder; the first invocation built everything and stopped at the sign-off command, which refuses ``--record`` in a release run, and the second, after the fix, rebuilt nothing and gave SIGNOFF PASS under ``--release`` for both steppings with every own check passing.
+- 29: release 2.1: one ``make signoff`` from a fresh clone and an empty build folder at commit 8c867b9 builds both steppings (record 26's databases byte for byte) and gives SIGNOFF PASS under ``--release`` for both with every own check passing, exit 0 in 4 h 42 min.
 
 The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 

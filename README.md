@@ -8,40 +8,40 @@ Floorplan of the routed block of record 20 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-The figures are from release 2.0 (record 28): `make signoff` on a fresh clone with an empty build folder built both steppings to GDS (the chain of record 26, with the clock ECO ahead of the timing ECO; flow scripts of commit e4cdc6b), and `make signoff` at commit dd29982 on that build gave **SIGNOFF PASS for `rcc`** under `--release` (29 checks, `record` matching all 22 figures of runs/signoff.csv) and **SIGNOFF PASS for `rcc_b`** under `--release` (30 checks), with every own check of both steppings passing. The first invocation, at commit a303822, built everything and then stopped at the sign-off command, which refuses `--record` in a release run; the second rebuilt nothing and ran the sign-off runs and own checks (record 28). The routed database is byte for byte that of record 26, whose runs wrote runs/signoff.csv, and its GDS is equal by XOR on every layer. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The figures are from release 2.1 (record 29): one `make signoff` at commit 8c867b9 on a fresh clone with an empty build folder built both steppings to GDS (the chain of record 26, with the clock ECO ahead of the timing ECO; flow scripts of commit e4cdc6b) and gave **SIGNOFF PASS for `rcc`** under `--release` (29 checks, `record` matching all 22 figures of runs/signoff.csv) and **SIGNOFF PASS for `rcc_b`** under `--release` (30 checks), with every own check of both steppings passing and exit status 0, in 4 h 42 min. The routed databases of both steppings are byte for byte those of record 26, whose runs wrote runs/signoff.csv, and the A GDS is equal to record 26's by XOR on every layer. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
-| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +5.1 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); -8.0 ps on the clock ECO's database before the timing ECO (+6.9 ps in release 1.0) | release 2.0 |
-| Hold, 8 ps uncertainty, also at FF | +5.1 ps at FF in both modes (`member_read_address[2]_reg` into a macro pin); -5.6 ps before the timing ECO | release 2.0 |
-| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | release 2.0 |
-| L1 hit and allocate path keeps 60 ps for the B stepping | +451.9 ps through the kept L1 combine enable (`make check-l1-slack`) | release 2.0 |
-| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | release 2.0 |
-| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | release 2.0 |
-| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,284 standard cells after the timing ECO (82 added by the clock ECO, 83 added or resized by the timing ECO, 75 of them hold buffers); 1,705 hold cells at the clock tree and 197 at global routing in release 1.0 | release 2.0 |
-| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | release 2.0 |
-| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | release 2.0 |
-| SLVT at most 25% of cells | 3.49% (`make check-slvt`) | release 2.0 |
-| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | release 2.0 |
-| Standard-cell idle power at most 15% of full load | 14.3% (3.016 of 21.028 mW on the first chain's database of record 26, typical corner, extracted parasitics; `make check-idle-power`), 14.3% in release 1.0, up from 11.7% in record 10 on the older clock tree; by cell class 2.00 mW of the idle 3.016 is the clock distribution ahead of the gates, 0.953 mW of it in the 404 balance buffers (record 27) | release 2.0 |
-| Clock slew within 60 ps (sign-off `clocks`) | 31.9 ps worst at TT, 0 of 10,551 pins over | release 2.0 |
-| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.5 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks 57.3 ps at SS and 43.9 ps at FF against the project's own 60 ps, after the clock ECO (124.5 ps at SS in release 1.0) | release 2.0 |
-| Signal routing on M1 to M7 | M2 to M7, 691 mm; the router reached 0 violations in its fifth iteration after 62 minutes on 12 threads (50 in record 26; 15,572 after iteration 0 in both), the clock ECO's 162 nets and the timing ECO's 168 were routed alone (the two ECO stages took 19.5 and 20.1 minutes in all), and sign-off `routing` found 0 opens, shorts and rule violations | release 2.0 |
-| Static IR drop within 3% per rail | VDD 2.87%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | release 2.0 |
-| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,248 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | release 2.0 |
-| Standard-cell and macro power | 52.0 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | release 2.0 |
+| Core clock 1111 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +5.1 ps (`close_push_valid_reg` into a macro read address, an estimate through the macro view); -8.0 ps on the clock ECO's database before the timing ECO (+6.9 ps in release 1.0) | release 2.1 |
+| Hold, 8 ps uncertainty, also at FF | +5.1 ps at FF in both modes (`member_read_address[2]_reg` into a macro pin); -5.6 ps before the timing ECO | release 2.1 |
+| Scan shift clock 100 MHz | +442.8 ps setup at SS, hold as above | release 2.1 |
+| L1 hit and allocate path keeps 60 ps for the B stepping | +451.9 ps through the kept L1 combine enable (`make check-l1-slack`) | release 2.1 |
+| One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | release 2.1 |
+| First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 20 of 20) | release 2.1 |
+| About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,879 cells after synthesis at `QUEUE_DEPTH` 8 (54,984 logic cells; about 9% over the estimate, nothing padded or cut); 68,284 standard cells after the timing ECO (82 added by the clock ECO, 83 added or resized by the timing ECO, 75 of them hold buffers); 1,705 hold cells at the clock tree and 197 at global routing in release 1.0 | release 2.1 |
+| Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998), starting at 52.2%; 57.2% routed | release 2.1 |
+| Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.1 um of a cluster (`make check-spares`) | release 2.1 |
+| SLVT at most 25% of cells | 3.49% (`make check-slvt`) | release 2.1 |
+| Full scan, 16 chains | 10,551 scan flops in 16 chains of 659 and 660, ordered by the clock tree; shift through every chain of the final netlist (`make check-scan-final`) | release 2.1 |
+| Standard-cell idle power at most 15% of full load | 14.3% (3.016 of 21.028 mW on the first chain's database of record 26, typical corner, extracted parasitics; `make check-idle-power`), 14.3% in release 1.0, up from 11.7% in record 10 on the older clock tree; by cell class 2.00 mW of the idle 3.016 is the clock distribution ahead of the gates, 0.953 mW of it in the 404 balance buffers (record 27) | release 2.1 |
+| Clock slew within 60 ps (sign-off `clocks`) | 31.9 ps worst at TT, 0 of 10,551 pins over | release 2.1 |
+| Port registers near the mean clock arrival (30 ps) | 826 port registers within 20.5 ps at SS (sign-off `clocks` and `make check-clock`); skew over all sinks 57.3 ps at SS and 43.9 ps at FF against the project's own 60 ps, after the clock ECO (124.5 ps at SS in release 1.0) | release 2.1 |
+| Signal routing on M1 to M7 | M2 to M7, 691 mm; the router reached 0 violations in its fifth iteration after 53 minutes on 12 threads (62 in release 2.0, 50 in record 26; 15,572 after iteration 0 in each), the clock ECO's 162 nets and the timing ECO's 168 were routed alone (the two ECO stages took 20.7 and 20.0 minutes in all), and sign-off `routing` found 0 opens, shorts and rule violations | release 2.1 |
+| Static IR drop within 3% per rail | VDD 2.87%, VSS 2.64% (sign-off `ir`, bumps alternating VDD and VSS at 50 um, as in the integration notes) | release 2.1 |
+| DRC, LVS, antennas | sign-off `drc` passes on its 58 sampled windows of 288 (34,248 markers in the 16 rules that stock blocks break too); `lvs` passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); the kit has no antenna rules, and the router's own check found none | release 2.1 |
+| Standard-cell and macro power | 52.0 mW on the workload's busy window at TT, 30.8 mW of it in the macros (estimate) | release 2.1 |
 
 | Target, B stepping (specification) | Measured, B stepping | Run |
 |---|---|---|
-| Saturating add and sticky error flag as a metal-only ECO, each change at most 30 gates, spares only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop already on the ungated clock and a scan chain; 4 spares and 11 nets in all, 10 nets rerouted alone; no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8, `goals` 7 of 7) | release 2.0 |
-| B netlist equivalent to the patched RTL | sign-off `equiv` against the B RTL synthesized by the A flow's script | release 2.0 |
-| Layers below M1 unchanged | XOR clean against the A GDS (`make b-xor`), and a moved cell in a scratch copy is caught | release 2.0 |
-| Core clock 1111 ps at SS, hold at FF | +5.1 ps setup, +5.1 ps hold as for A; the ECO's nets at least +73.3 ps setup and +31.4 ps hold (`make b-timing`) | release 2.0 |
-| Routing | sign-off `routing` clean, and no new rule violation in the bands around the rerouted wires (`make b-route-check`) | release 2.0 |
-| Scan and reset | shift through every chain and four-state reset on the B netlist | release 2.0 |
-| Power | 51.8 mW on the busy window at TT (estimate) | release 2.0 |
+| Saturating add and sticky error flag as a metal-only ECO, each change at most 30 gates, spares only | saturating add 1 spare gate, sticky error flag 2 spare gates and a spare scan flop already on the ungated clock and a scan chain; 4 spares and 11 nets in all, 10 nets rerouted alone; no cell added, moved or resized, clock tree unchanged (sign-off `frozen` 8 of 8, `goals` 7 of 7) | release 2.1 |
+| B netlist equivalent to the patched RTL | sign-off `equiv` against the B RTL synthesized by the A flow's script | release 2.1 |
+| Layers below M1 unchanged | XOR clean against the A GDS (`make b-xor`), and a moved cell in a scratch copy is caught | release 2.1 |
+| Core clock 1111 ps at SS, hold at FF | +5.1 ps setup, +5.1 ps hold as for A; the ECO's nets at least +73.3 ps setup and +31.4 ps hold (`make b-timing`) | release 2.1 |
+| Routing | sign-off `routing` clean, and no new rule violation in the bands around the rerouted wires (`make b-route-check`) | release 2.1 |
+| Scan and reset | shift through every chain and four-state reset on the B netlist | release 2.1 |
+| Power | 51.8 mW on the busy window at TT (estimate) | release 2.1 |
 
-signoff/pending is empty. Release 2.0 measured every B row again except where a row names another record.
+signoff/pending is empty. Release 2.1 measured every B row again except where a row names another record.
 
 ## Status
 
@@ -54,7 +54,8 @@ Closed:
 - A self-checking testbench with a reference model (ten runs, about 25 s together; the `results` run sends a result to every list ID in every state that waits for none, record 18), and two checks bound into the design under `make sim`: a gate enabled at a clock edge must receive that edge, and no clock gate may pass an edge while the port is idle. Coverage is 100% of lines and of branches, with one exclusion and its reason. Mutants caught by sign-off on the RTL of commit 7d59ecc: 29 of 30 and 19 of 20 (default draw; survivors 12 and 104 only open a clock gate more often, runs/). On the B stepping's patched RTL the draw of record 20 left 8, 26, 30 and 99 as well; bench steps added after release 1.0 (commit 10c566b) catch them, and `signoff run --only bench,mutants` of both steppings on that bench gives 29 of 30 and 19 of 20 with 12 and 104 left (runs/, known weaknesses). The seed 2 draw on the RTL of 7d59ecc gave 29 of 30 and 17 of 20, and with the `resources` step of commit 344c4f5, which catches its draw 5 in the scanner's close pick, it gives 30 of 30 and 17 of 20 (runs/, known weaknesses). On the unit-gated RTL before it, 29 of 30 and 17 of 20 (seed 2) and 26 of 30 and 16 of 20 (seed 3).
 - Constraints for the `func` and `shift` modes, and the flow to GDS: synthesis, floorplan, power grid, scan flops, spares, global placement with chain stitching, placement, clock tree with split and sized clock gates, one buffer behind each gate and balance buffers, a second stitch by leaf, global routing with repair, fill, detailed routing to convergence with a snapshot after every iteration, the clock ECO and the timing ECO on the routed database with their nets routed alone, the GDS, and the hand-off views of each stepping (`make views`, `make b-views`: GDS, LEF and netlist, and for each corner the Liberty, the SPEF and a stand-alone SDC of each mode with the port budgets as figures), read back and timed alone by `make views-check` (integration notes, section Hand-off views).
 - Detailed routing to zero violations in 52 minutes (record 20). The clock tree of record 16 leaves 11 nets with the tree builder's double-spacing rule where the tree before it left 2,543, and the router's iteration 0 fell from over two hours to 17 minutes.
-- Release 2.0 (records 26 and 28): from an empty build folder, the chain to the A stepping's GDS takes 2 h 49 min and to the last B input 3 h 26 min; `signoff run --release` gives SIGNOFF PASS for `rcc` (49 minutes) and for `rcc_b` (51 minutes), and `make own-checks`, `views-check`, `b-views`, `b-checks` and `b-timing` pass beside them. The issue's criterion of one `make signoff` from a clean checkout was met in two invocations on one build folder (record 28).
+- Release 2.1 (record 29, commit 8c867b9): one `make signoff` from a clean checkout builds both steppings to GDS (A GDS after 2 h 32 min, last B input after 3 h 11 min), gives SIGNOFF PASS under `--release` for `rcc` (42 minutes) and `rcc_b` (48 minutes), passes every own check beside them and ends with exit status 0 after 4 h 42 min. This meets the sign-off criterion in one invocation.
+- Release 2.0 (records 26 and 28): from an empty build folder, the chain to the A stepping's GDS takes 2 h 49 min and to the last B input 3 h 26 min; `signoff run --release` gives SIGNOFF PASS for `rcc` (49 minutes) and for `rcc_b` (51 minutes), and `make own-checks`, `views-check`, `b-views`, `b-checks` and `b-timing` pass beside them. That release took two invocations on one build folder (record 28).
 - Release 1.0 (commit fa5dfca, record 22): `make signoff` from a clean checkout builds both steppings to GDS in 2 h 40 min, and gives SIGNOFF PASS for `rcc` and for `rcc_b`, with `--release` passing for each. The build reproduces record 20's database exactly. The whole target took 5 h 42 min and ended with an error, because the own clock check failed (closed since by the clock ECO, record 26). signoff/pending has no `rcc` or `rcc_b` row of the command's checks.
 - The B stepping as a metal-only ECO of that database: `signoff run signoff/rcc_b.toml` gives SIGNOFF PASS, and `make b-checks`, `make b-timing` and `make b-views` pass on it (release 1.0). The same holds for the B stepping of record 26's database with the clock ECO (its first sign-off run failed only on the B bench copy that the hand-run chain had not made; the second passed).
 - Skew over all sinks within the project's own 60 ps: 57.3 ps at SS and 43.9 ps at FF on record 26's signed-off database, from 124.5 ps in release 1.0. A clock ECO on the routed database (`make clock_eco`, records 25 and 26) reads the routed arrivals from the extraction, puts a buffer beside each wait list bank gate placed far from its registers, takes out a balance buffer whose sinks are all late and delays the early macro clock pins and leaf buffers (82 cells, 162 nets routed alone); the timing ECO starts from its database. Records 09, 12, 16 and 21 had tried to balance the tree before routing. The ECO route now keeps a released net with the net it blocked, and a short left after its last pass fails the stage (record 26: the first chain through the clock ECO left one short, found by sign-off `routing` and `lvs`).
@@ -81,7 +82,7 @@ The project needs the machine's `signoff` command, which is its sign-off and whi
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on a clean checkout: the flow through global placement on 10 threads, then `signoff run --early` on the placed database on 6 jobs beside the func and shift reports, the floorplan and scan check and the four-state reset simulation, while `signoff run --only lock,design,bench,coverage,mutants`, `make sim` with the clock gate and idle checks and `make sim-b` run beside the flow |
-| `make signoff` | both steppings to GDS with their views, one whole `signoff run --release` of `signoff/rcc.toml` and of `signoff/rcc_b.toml` (the release bars, whose record check compares the figures with the committed runs/signoff.csv; until commit c88b6cf a record run and then a release run of each), and the project's own checks on both, which run beside the sign-off runs; the sign-off runs go one at a time, since two of them and the own checks together ran this machine's 47 GB out of memory (record 20). From a clean checkout it took 3 h 26 min to the last B input, and 49 and 51 minutes for the two release runs (record 28) |
+| `make signoff` | both steppings to GDS with their views, one whole `signoff run --release` of `signoff/rcc.toml` and of `signoff/rcc_b.toml` (the release bars, whose record check compares the figures with the committed runs/signoff.csv; until commit c88b6cf a record run and then a release run of each), and the project's own checks on both, which run beside the sign-off runs; the sign-off runs go one at a time, since two of them and the own checks together ran this machine's 47 GB out of memory (record 20). From a clean checkout it took 3 h 11 min to the last B input, 42 and 48 minutes for the two release runs, and 4 h 42 min in all (record 29) |
 | `make signoff-record` | both steppings' figures written to runs/signoff.csv by `signoff run --record`, in runs of their own (the command refuses `--record` in a release run) |
 | `make final` | every stage through the GDS into `build/rcc/` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `global_route`, `detail_route` | one stage and what it needs; a stage is redone when the content of its inputs changes |
