@@ -46,14 +46,14 @@ Both crossbar channels use credits, one credit for each cycle in which the credi
      - ``xret_credit``
      - block
      - 8
-     - The block returns a credit in the second cycle after each result, accepted or dropped. For one result per cycle the crossbar port must send a result within 6 cycles of receiving a credit. The block holds credits back while further members of a list starve (Snakefly-RCC interface note, section Responses).
+     - The block returns a credit in the second cycle after each result, accepted or dropped. Credits that fall due in one cycle go out one per cycle in the cycles that follow. For one result per cycle the crossbar port must send a result within 6 cycles of receiving a credit. The block holds credits back while further members of a list starve (Snakefly-RCC interface note, section Responses).
 
 Results
 -------
 
 - The crossbar port must deliver each result at most once. The block drops a duplicate only while its list ID waits for no result. Once the ID has been reused and its new request sent, a duplicate is taken as the result of that request.
 - A request counts as outstanding from the edge at which the crossbar port samples its flit. A result that arrives before that edge is dropped.
-- While the block withholds result credits, the results of the credits already granted still arrive, and their first responses go ahead of a waiting further member. Such a member can wait for 32 cycles of first responses plus the first responses of up to 8 credited results and of the results already accepted. The port logic must not rely on a shorter wait.
+- While the block withholds result credits, the results of the credits already granted still arrive, and their first responses go ahead of a waiting further member. Between two transfers from the response queue with ``rsp_ready`` high, the block can transfer the first responses of 32 cycles plus those of up to 8 credited results and of the results already accepted. A further member waits one such round for each queued response ahead of it and one for itself. The port logic must not rely on a shorter wait.
 
 Pins
 ----

@@ -160,12 +160,12 @@ A configuration packet selects a register with ``address[5:3]``. Destination and
      - ``WINDOW``
      - read/write
      - 16
-     - combine window in cycles, bits 6:0; a written value below 8 is stored as 8 and one above 64 as 64 (only operand bits 6:0 are taken, so a write of 200 stores 64 because 200 mod 128 is 72)
+     - combine window in cycles, bits 6:0, other bits read 0; a written value below 8 is stored as 8 and one above 64 as 64 (only operand bits 6:0 are taken, so a write of 200 stores 64 because 200 mod 128 is 72)
    * - 1
      - ``ENABLE``
      - read/write
      - ``16'hFFFF``
-     - bit n enables combining for destination class n, bits 15:0
+     - bit n enables combining for destination class n, bits 15:0, other bits read 0
    * - 2
      - ``STATUS``
      - read only
@@ -191,7 +191,7 @@ Requests to one key are gathered in a list. Each list has a list ID (0 to 127) a
 Exceptions, each caused by resources inside the block:
 
 - Full set. Keys fall into 128 sets by ``destination[6:0] ^ address[9:3]``, and a set holds four lists that are open or waiting to close. A request that would open a list in a full set is single.
-- Empty slot pool. The wait list has 384 pool slots. An open list holds one pool slot for its next member, and every member but the first holds one. A request that finds no free pool slot, counting the slots claimed by the two requests ahead of it, is single. The join that takes the last free slot closes its list, so the next request to that key opens a new list or is single. A member's slot is free again once the block has read the member to make its response, and the slot held for a list's next member once its last member has been read. Both are free again by the time that member's response is transferred.
+- Empty slot pool. The wait list has 384 pool slots. An open list holds one pool slot for its next member, and every member but the first holds one. A request that finds no free pool slot, counting the slots claimed by the two requests ahead of it, is single. The join that takes the last free slot closes its list, so the next request to that key opens a new list or is single. A member's slot is free again once the block has read the member to make its response, and the slot held for a list's next member once its last member has been read. Both are free for a request transferred at the edge at which that member's response is transferred, or later.
 - Forced close. Each way has one accumulator read port for all 128 sets. A close that has waited 16 cycles for the port of its way takes it, and a request that would join a list in that way, in any set, in that cycle is single.
 - Expired list. A request whose key matches an open list with ``C - F >= W`` closes that list and opens a new one. One key never has two open lists.
 
@@ -223,18 +223,18 @@ The members of one list are answered in join order. Responses of different lists
 
 First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is high at every edge from ``A`` on, and no first response of an earlier result is still waiting, the first member's response is transferred no later than edge ``A + 8``. A single request's response counts as a first response. An earlier first response that is transferred at edge ``A`` itself counts as still waiting.
 
-Further members are not starved. The block counts the cycles in which a first response takes the channel while a further member or a configuration read waits behind it. At 32 it withholds return credits until a response that waited has been transferred, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results. A further member that waits with ``rsp_ready`` high is overtaken by at most the first responses of those 32 cycles plus those of the results already credited to the crossbar port (at most 8) or already accepted.
+Further members are not starved. The block counts the cycles in which a first response takes the channel while a further member or a configuration read waits behind it. At 32 it withholds return credits until a response that waited has been transferred, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results. Between two transfers from the response queue with ``rsp_ready`` high, at most the first responses of those 32 cycles plus those of the results already credited (at most 8) or already accepted are transferred, so a further member waits one such round for each queued response ahead of it and one for itself.
 
 Flow control
 ------------
 
-Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. The block never stalls a request once accepted. ``in_ready`` is high exactly when the block is out of reset and past the quarantine after it, and when, after the claims of the packets already accepted and of its own closes and responses in flight, it has at least one free list ID, one free entry in its queue to the crossbar and one free entry in its response queue. Every packet counts as a possible configuration read, because ``in_ready`` is set before the packet is seen.
+Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. ``in_valid`` may fall, and ``in_flit`` change, before the transfer. The block never stalls a request once accepted. ``in_ready`` is high exactly when the block is out of reset and past the quarantine after it, and when, after the claims of the packets already accepted and of its own closes and responses in flight, it has at least one free list ID, one free entry in its queue to the crossbar and one free entry in its response queue. Every packet counts as a possible configuration read, because ``in_ready`` is set before the packet is seen.
 
 Responses. Once ``rsp_valid`` is high it stays high, with ``rsp_flit`` unchanged, until the transfer.
 
 Crossbar requests. The block holds a count of crossbar credits, zero after reset, and adds one for every cycle in which ``xreq_credit`` is high. It sends a flit (``xreq_valid`` high for one cycle) only with a credit, and each flit uses one. The crossbar port must never grant more than 63 credits outstanding.
 
-Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, in cycles 16 to 23 after its reset ends (section Reset). It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later only while credits are withheld as stated above.
+Results. The crossbar port sends a result (``xret_valid`` high for one cycle) only with a credit from the block. The block grants 8 initial credits, one per cycle, in cycles 16 to 23 after its reset ends (section Reset). It returns one credit for every result it receives, accepted or dropped, normally in the second cycle after the result, and later while credits are withheld as stated above. Credits that fall due in one cycle go out one per cycle in the cycles that follow.
 
 A result is accepted when its list ID has a request outstanding at the crossbar with no result accepted for it yet, and a result transferred at the edge that makes the request outstanding is accepted. Any other result (an ID that is free, a request not yet sampled by the crossbar, a list already being split, a duplicate) is dropped, its credit is returned and no response follows. A duplicate is dropped only while its ID does not wait for a result. Once the ID has been reused and its new request sent, a duplicate is taken as the new request's result, so the crossbar port must deliver each result at most once.
 
@@ -253,7 +253,7 @@ Reset
    * - ``in_ready``
      - low from edge ``F + 2`` through cycle 4095, and from cycle 4096 high when the block has room
    * - ``rsp_valid``, ``xreq_valid``
-     - low from edge ``F + 2`` until the block has a response or a flit after the reset
+     - low from edge ``F + 2`` until the block has a response or a flit after the reset. A response transferred at edge ``F + 2`` is valid.
    * - ``xret_credit``
      - low from edge ``F + 2``, the 8 initial credits high in cycles 16 to 23
    * - ``in_valid``, ``in_flit``

@@ -229,7 +229,7 @@ Return
 
 ``xret_valid`` and ``xret_flit`` are registered at the east edge. In the next cycle the result's ID is checked against the list table. A result is accepted when its ID is SENT. It is then written into ``u_res`` at the next edge, the ID goes to SPLIT, and the list is handed to the split engine. Any other result is dropped. No list is SENT during the quarantine after reset, so every result in it is dropped by the same check. This drop is the "no valid outstanding entry" decision that the B stepping's sticky flag records.
 
-- Every result, accepted or dropped, gives one credit back on ``xret_credit`` in the second cycle after it is sampled, so the return channel never waits on the split engine.
+- Every result, accepted or dropped, gives one credit back on ``xret_credit`` in the second cycle after it is sampled, so the return channel never waits on the split engine. Credits that fall due in one cycle, such as a returned credit in a cycle of the initial credits, go out one per cycle in the cycles that follow.
 - After the internal reset ends, ``in_ready`` is held low for 4096 cycles by a 12-bit counter. No result of a request sent before the reset can then meet an ID that is reused after it.
 - The 8 initial credits go out one per cycle, timed by the same counter.
 - Credits are withheld while further members starve, and the credits of the results that arrive meanwhile are returned one per cycle afterwards (section Decisions from the RTL). This stops new results, and with them new first responses, so the queue drains.
@@ -625,7 +625,7 @@ Power grid
 - An M7 to M9 mesh carries the supply, and its M9 straps are the block's supply pins. M9 straps run in VDD and VSS pairs at 25 um pitch, so every bump site has a strap of its net within a few microns.
 - Signal routing stays on M1 to M7.
 
-Static IR drop is judged at the typical corner with feed points on M9 at the bump sites of a 50 um grid, not on every strap. The sites start 25 um from the south-west corner and alternate between VDD and VSS, which gives 10 sites on the die, 5 for each net. Each macro counts as 1.8 mW in place of its Liberty's placeholder, so the macros draw 17 x 1.8 = 30.6 mW, 43.7 mA at 0.7 V, and the standard cells add the workload's figure. The limit is 3% per rail, 21 mV on VDD and 21 mV on VSS. Strap widths are set from the first IR run.
+Static IR drop is judged at the typical corner with feed points on M9 at the bump sites of a staggered 50 um grid, not on every strap. The map has 12 VDD and 11 VSS sites, each on a strap of its own net, and is given in the Snakefly-RCC integration notes, section Power. Each macro counts as 1.8 mW in place of its Liberty's placeholder, so the macros draw 17 x 1.8 = 30.6 mW, 43.7 mA at 0.7 V, and the standard cells add the workload's figure. The limit is 3% per rail, 21 mV on VDD and 21 mV on VSS. Strap widths are set from the first IR run.
 
 Clock tree
 ~~~~~~~~~~
