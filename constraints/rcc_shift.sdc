@@ -7,9 +7,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode: every scan flop captures its SI pin and every clock gate is held
-# open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan flops' SE pins at 1 and leaves the scan_en port and
+# the clock gates' test enables free. OpenSTA passes no clock edge through a
+# gate whose test enable is constant, so a constant on the port would leave
+# every register behind a gate untimed. A netlist without scan flops has no
+# shift mode of its own and is timed with scan_en free.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -60,6 +60,14 @@ foreach line [split [string trimright $text \n] \n] {
   if {[regexp {^\s*source\s} $line] || [regexp {^\s*set\s+outside\s} $line]} {
     continue
   }
+  if {[regexp {^set scan_flops } $line]} {
+    continue
+  }
+  if {[regexp {^if \{\[llength \$scan_flops\]\}} $line]} {
+    set skip 1
+    lappend lines "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical -filter \"ref_name =~ SDFH*\"\] -filter \"name == SE\"\]"
+    continue
+  }
   if {[regexp {^if \{\[info exists ::clock_tree_built\]} $line]} {
     set skip 1
     lappend lines "set_propagated_clock \[get_clocks $clock\]"
@@ -85,7 +93,7 @@ foreach line [split [string trimright $text \n] \n] {
   lappend lines $line
 }
 set result [join $lines \n]
-foreach word {outside at_mean_arrival mean_clock_arrival clock_tree_built /opt/signoff} {
+foreach word {outside at_mean_arrival mean_clock_arrival clock_tree_built scan_flops /opt/signoff} {
   if {[string first $word $result] >= 0} {
     error "$target_sdc would still hold '$word'"
   }

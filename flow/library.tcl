@@ -91,14 +91,6 @@ proc read_mode {mode} {
   # Sign-off bars clock slew at 60 ps at the typical corner, under the SDC's
   # 90 ps. The flow holds the clock path to that bar at every corner it loads.
   set_max_transition -clock_path $::clock_slew_ps [all_clocks]
-
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-  # leaves every gated register untimed in shift mode. The flow's own session
-  # holds the scan flops' SE pins at 1 instead and leaves the gates' SE free.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  }
 }
 
 proc require_constrained {mode} {

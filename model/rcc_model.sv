@@ -14,6 +14,7 @@ package rcc_model_pkg;
 
   localparam int POOL_SLOTS = 384;
   localparam int ID_COUNT   = 128;
+  localparam int CLAIM_CYCLES = 16;
 
   typedef bit [56:0] word_t;             // destination and address[47:3]
 
@@ -468,14 +469,22 @@ package rcc_model_pkg;
     longint drop_cycles[$];
     int drops_checked;
 
+    // A close or the walk that has waited CLAIM_CYCLES cycles in a row for its entry takes the next one, and
+    // in_ready is low in that cycle. Each of the two can do so once in CLAIM_CYCLES + 1 cycles.
     function void check_drops();
       int held;
       int reported;
+      longint yields[$];
       reported = 0;
       foreach (drop_cycles[i]) begin
         drops_checked++;
         held = ids_held(drop_cycles[i] - 8, drop_cycles[i] + 2);
-        if (held < ID_COUNT - 12 && reported < 5) begin
+        if (held >= ID_COUNT - 12)
+          continue;
+        while (yields.size() != 0 && yields[0] + CLAIM_CYCLES + 1 <= drop_cycles[i])
+          void'(yields.pop_front());
+        yields.push_back(drop_cycles[i]);
+        if (yields.size() > 2 && reported < 5) begin
           reported++;
           error($sformatf("in_ready low at edge %0d with at most %0d list IDs held, crossbar credits and response channel free",
                           drop_cycles[i], held));

@@ -139,6 +139,7 @@ module rcc
   logic [6:0]                   scan_entry_set;
   logic [1:0]                   scan_entry_way;
   logic                         close_pick;
+  logic                         close_hold;
   logic                         close_head_valid;
   logic [6:0]                   close_head_set;
   logic [1:0]                   close_head_way;
@@ -168,6 +169,7 @@ module rcc
   // SPLIT AND RESPONSE
   logic [1:0]                   priority_count;
   logic                         walk_credit_take;
+  logic                         walk_hold;
   logic [1:0]                   walk_credit_return;
   logic                         first_push_valid;
   response_t                    first_push;
@@ -283,6 +285,8 @@ module rcc
     .l0_operand          (l0_operand),
     .window              (window),
     .window_next         (window_next),
+    .close_hold          (close_hold),
+    .walk_hold           (walk_hold),
     .l2_id_release       (l2_valid & ~l2_allocate & ~l2_single),
     .l2_egress_release   (l2_valid & ~l2_single),
     .id_release_applied  (id_release_applied),
@@ -482,7 +486,9 @@ module rcc
     .scan_entry_way      (scan_entry_way),
     .egress_credit       (egress_credit),
     .in_ready            (in_ready),
+    .egress_release      (egress_dequeue | (l2_valid & ~l2_single)),
     .close_pick          (close_pick),
+    .close_hold          (close_hold),
     .close_head_valid    (close_head_valid),
     .close_head_set      (close_head_set),
     .close_head_way      (close_head_way),
@@ -556,7 +562,9 @@ module rcc
     .priority_count      (priority_count),
     .response_credit     (response_credit),
     .in_ready            (in_ready),
+    .response_release    (queue_pop),
     .walk_credit_take    (walk_credit_take),
+    .walk_hold           (walk_hold),
     .walk_credit_return  (walk_credit_return),
     .first_push_valid    (first_push_valid),
     .first_push          (first_push),

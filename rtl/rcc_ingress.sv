@@ -33,6 +33,8 @@ module rcc_ingress
   output logic [6:0]                   window_next,
 
   // RESOURCE EVENTS
+  input  logic                         close_hold,
+  input  logic                         walk_hold,
   input  logic                         l2_id_release,
   input  logic                         l2_egress_release,
   input  logic                         id_release_applied,
@@ -203,7 +205,9 @@ module rcc_ingress
   assign egress_credit_next = WIDE'(egress_credit) - WIDE'(accept) + WIDE'(l2_egress_release) + WIDE'(egress_send) - WIDE'(close_pick);
   assign response_credit_next = WIDE'(response_credit) - WIDE'(config_read_accept) - WIDE'(walk_credit_take) + WIDE'(walk_credit_return) + WIDE'(response_queue_pop);
 
-  assign in_ready_next = ~reset & quarantine_done_next & (id_credit_next != 9'd0) & (egress_credit_next != WIDE'(0)) & (response_credit_next != WIDE'(0));
+  // A close or the walk that has waited too long for an entry gets the next one, ahead of the ingress channel
+  assign in_ready_next = ~reset & quarantine_done_next & (id_credit_next != 9'd0) & (egress_credit_next != WIDE'(0)) & (response_credit_next != WIDE'(0))
+                       & ~close_hold & ~walk_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,6 +27,7 @@ package rcc_pkg;
   localparam int QUARANTINE    = 4096;
   localparam int FORCE_CYCLES  = 16;
   localparam int STARVE_CYCLES = 32;
+  localparam int CLAIM_CYCLES  = 16;
 
   // RESPONSE ENTRY
   typedef struct packed {

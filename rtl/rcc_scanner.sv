@@ -40,7 +40,9 @@ module rcc_scanner
   // EGRESS CREDIT
   input  logic [QUEUE_COUNT_WIDTH-1:0] egress_credit,
   input  logic                         in_ready,
+  input  logic                         egress_release,  // an egress entry freed at this edge
   output logic                         close_pick,
+  output logic                         close_hold,      // close waited too long, in_ready must yield an entry
 
   // CLOSE CANDIDATE
   output logic                         close_head_valid,
@@ -96,6 +98,9 @@ module rcc_scanner
   logic [6:0]  candidate_id [2];
   logic [1:0]  candidate_count;
   logic [1:0]  count_after_pop;
+  logic        close_blocked;
+  logic [4:0]  close_wait;
+  logic        close_wait_clock;
   logic [6:0]  close_head_id;
   logic        close_go;
   logic [4:0]  wait_count;
@@ -222,6 +227,27 @@ module rcc_scanner
 
   // The candidate takes its egress entry when picked and leaves one for the request that in_ready may admit
   assign close_pick = pick_found & (count_after_pop != 2'd2) & (egress_credit > QUEUE_COUNT_WIDTH'(in_ready));
+
+  // CLOSE WAIT
+  // At full ingress rate in_ready hands every freed entry to the next request, so a close could wait forever.
+  // Once CLAIM_CYCLES entries have been freed while it waited, the close holds in_ready low until it is picked.
+  assign close_blocked = pick_found & (count_after_pop != 2'd2) & ~close_pick;
+  assign close_hold = close_blocked & (close_wait == 5'(CLAIM_CYCLES));
+
+  rcc_clock_gate u_close_wait_gate (
+    .clk       (clk),
+    .enable    (close_blocked | (close_wait != 5'd0) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (close_wait_clock)
+  );
+
+  always_ff @(posedge close_wait_clock) begin
+    if (reset || !close_blocked) begin
+      close_wait <= 5'd0;
+    end else if (egress_release && close_wait != 5'(CLAIM_CYCLES)) begin
+      close_wait <= close_wait + 5'd1;
+    end
+  end
 
   for (genvar group = 0; group < LIST_COUNT / 32; group++) begin : g_pending
     logic pending_clock;

@@ -16,7 +16,9 @@ module rcc_split
   input  logic [1:0]                   priority_count,
   input  logic [QUEUE_COUNT_WIDTH-1:0] response_credit,
   input  logic                         in_ready,
+  input  logic                         response_release, // a response entry freed at this edge
   output logic                         walk_credit_take,
+  output logic                         walk_hold,       // walk waited too long, in_ready must yield an entry
   output logic [1:0]                   walk_credit_return,
 
   // RESPONSES
@@ -107,6 +109,9 @@ module rcc_split
   logic        next_valid_clock;
   logic        next_value_clock;
   logic        walk_clock;
+  logic        walk_blocked;
+  logic [4:0]  walk_wait;
+  logic        walk_wait_clock;
   logic        list_clock;
 
   // W1 AND W2 REGISTERS
@@ -445,6 +450,27 @@ module rcc_split
   assign walk_credit_take = has_work & (held_credit != 2'd2) & (response_credit > QUEUE_COUNT_WIDTH'(in_ready));
   assign walk_credit_return = has_work ? 2'd0 : held_credit;
 
+  // WALK WAIT
+  // Configuration reads at full rate take every freed response entry at acceptance. Once CLAIM_CYCLES entries
+  // have been freed while it waited with no credit held, the walk holds in_ready low until it takes one.
+  assign walk_blocked = has_work & (held_credit == 2'd0) & ~walk_credit_take;
+  assign walk_hold = walk_blocked & (walk_wait == 5'(CLAIM_CYCLES));
+
+  rcc_clock_gate u_walk_wait_gate (
+    .clk       (clk),
+    .enable    (walk_blocked | (walk_wait != 5'd0) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (walk_wait_clock)
+  );
+
+  always_ff @(posedge walk_wait_clock) begin
+    if (reset || !walk_blocked) begin
+      walk_wait <= 5'd0;
+    end else if (response_release && walk_wait != 5'(CLAIM_CYCLES)) begin
+      walk_wait <= walk_wait + 5'd1;
+    end
+  end
+
   rcc_clock_gate u_walk_gate (
     .clk       (clk),
     .enable    (has_work | (held_credit != 2'd0) | walk_denied | reset),
@@ -599,6 +625,7 @@ module rcc_split
               | w1_valid
               | w2_valid
               | (held_credit != 2'd0)
+              | (walk_wait != 5'd0)
               | walk_denied;
 
 endmodule

@@ -278,7 +278,7 @@ def check_idle_power(arguments):
 
     with open(report, "w") as out:
         out.write(f"database {arguments.database}\n")
-        out.write(f"corner typical\n")
+        out.write(f"corner slow\n")
         out.write(f"parasitics {powers['busy'].get('parasitics', 'unknown')}\n")
         for name, (start_ps, end_ps) in windows.items():
             out.write(f"{name}_window_ns {start_ps / 1000:.3f} {end_ps / 1000:.3f}\n")

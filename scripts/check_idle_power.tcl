@@ -1,7 +1,8 @@
 source scripts/check_session.tcl
 
 set window $::env(CHECK_WINDOW)
-open_check_database typical
+# The requirements set this target at the slow corner with the others.
+open_check_database slow
 set parasitics [load_parasitics]
 set ::clock_tree_built [clock_tree_built]
 read_mode func
@@ -28,7 +29,7 @@ if {$pins == 0} {
 # design, then of the sequential, combinational, clock, macro and pad groups.
 # The macro view has its power groups stripped, so macro power reads 0 here.
 report_power
-set groups [sta::design_power [sta::find_scene typical]]
+set groups [sta::design_power [sta::find_scene slow]]
 if {[llength $groups] != 24} {
   error "design_power gave [llength $groups] numbers, 24 expected"
 }

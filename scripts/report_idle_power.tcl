@@ -10,11 +10,12 @@ foreach window {busy idle} {
     error "$saif_dir/$window.saif is missing: run make check-idle-power first"
   }
 }
-open_check_database typical
+# The requirements set this target at the slow corner with the others.
+open_check_database slow
 set parasitics [load_parasitics]
 set ::clock_tree_built [clock_tree_built]
 read_mode func
-set scene [sta::find_scene typical]
+set scene [sta::find_scene slow]
 
 proc cell_class {name master} {
   foreach {pattern class} {
