@@ -10,9 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # B STEPPING NETS
-# The metal-only ECO cuts or moves these nets, so they and their drivers keep
-# their names and cells through every repair. They are marked once their
-# supply pins are connected, since global_connect skips a dont_touch cell.
+# The metal-only ECO cuts or moves these nets, so they keep their names
+# through every repair, and so do their kept buffer and tie cells. A logic
+# driver stays free: the resizer stops with an error when it must buffer a
+# net that has a dont_touch load. They are marked once their supply pins are
+# connected, since global_connect skips a dont_touch cell.
 set block [ord::get_db_block]
 foreach name $eco_nets {
   set net [$block findNet $name]
@@ -21,7 +23,7 @@ foreach name $eco_nets {
   }
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
       [$iterm getInst] setDoNotTouch 1
     }
   }
