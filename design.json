@@ -53,6 +53,7 @@
       "+test=config",
       "+test=resources",
       "+test=results",
+      "+test=claims",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

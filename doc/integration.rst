@@ -271,7 +271,7 @@ At the slow corner in ``func`` mode, for example, the west inputs' budgets of 40
 
 The B stepping's arrivals, from the routed B database named in section View check, are within 0.4 ps of these. Its reference flop in ``func`` mode at the slow corner is another flop, ``u_wait_list.u_slot_pool.bitmap[372]_reg``.
 
-In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held high. The registers behind the gates are then untimed in OpenSTA, with the project's SDC and the hand-off SDC alike, and the mean counts only the registers on the ungated root, whose reference flops are spare flops. A timer that passes the edge through the gates times those registers against the same figures.
+In shift mode the SDC holds the SE pin of every scan flop at 1 and leaves ``scan_en`` and the clock gates' test enables free, because OpenSTA passes no clock edge through a gate whose test enable is constant. Every register is then timed in both modes, with the project's SDC and the hand-off SDC alike, and the mean counts every register.
 
 The Liberty views give the latency as clock-tree-path arcs on ``clk``, for a rising edge:
 

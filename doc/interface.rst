@@ -197,6 +197,8 @@ Exceptions, each caused by resources inside the block:
 
 A list closes when the window ends or for one of the exceptions above. The window ends in the first cycle ``C`` with ``C - F >= W``, where ``W`` is the window in force in cycle ``C`` (the ``WINDOW`` value after every configuration write transferred before ``C``), the same one that a request transferred in ``C`` uses. Every list sends exactly one merged add, even a list of one member. Whether a request joins a list that expired under a smaller window and would pass the age test under a larger window written since is free: it may join, or the list may already have closed and the request opens a new one. This happens only when a configuration write raises the window while lists are open.
 
+Close bound. The close of a list waits for an entry in the block's queue to the crossbar. Requests accepted meanwhile may take the entries that are freed, but once 16 have been freed while the close waits, ``in_ready`` is held low until the close has the next one. Let a flit leave for the crossbar at least once in every ``T`` cycles while that queue holds one. A list whose window ends in cycle ``E`` then has its merged add queued by cycle ``E + 23 + 17T`` and sampled by the crossbar by cycle ``E + 23 + 25T``, when no other close waits with it and no join takes its way's accumulator port. Closes that wait together take their entries one at a time, in round-robin order of list ID.
+
 A closed list is waiting to close, and holds its place in the set, until the block reads its sum for the merged add. The merged add leaves for the crossbar after that read, so the closed list no longer holds its place for a request transferred three cycles before the crossbar samples the merged add, or later.
 
 Crossbar requests
@@ -225,10 +227,12 @@ First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is 
 
 Further members are not starved. The block counts the cycles in which a first response takes the channel while a further member or a configuration read waits behind it. At 32 it withholds return credits until a response that waited has been transferred, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results. Between two transfers from the response queue with ``rsp_ready`` high, at most the first responses of those 32 cycles plus those of the results already credited (at most 8) or already accepted are transferred, so a further member waits one such round for each queued response ahead of it and one for itself.
 
+Further members behind configuration reads. A configuration read takes its response entry at acceptance, so a stream of reads could take every entry that the response queue frees. Once 16 entries have been freed while the walk of further members waits with none, ``in_ready`` is held low until the walk has the next one. While reads keep coming, a further member is transferred within ``17k + 28`` transfers from the response queue after its list's result is accepted, where ``k`` counts that member and the further members walked ahead of it since then.
+
 Flow control
 ------------
 
-Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. ``in_valid`` may fall, and ``in_flit`` change, before the transfer. The block never stalls a request once accepted. ``in_ready`` is high exactly when the block is out of reset and past the quarantine after it, and when, after the claims of the packets already accepted and of its own closes and responses in flight, it has at least one free list ID, one free entry in its queue to the crossbar and one free entry in its response queue. Every packet counts as a possible configuration read, because ``in_ready`` is set before the packet is seen.
+Ingress. ``in_ready`` is registered and does not depend on ``in_valid`` in the same cycle. ``in_flit`` is ignored when ``in_valid`` is low. ``in_valid`` may fall, and ``in_flit`` change, before the transfer. The block never stalls a request once accepted. ``in_ready`` is high exactly when the block is out of reset and past the quarantine after it, and when, after the claims of the packets already accepted and of its own closes and responses in flight, it has at least one free list ID, one free entry in its queue to the crossbar and one free entry in its response queue, and no close or walk of further members holds it low for an entry (sections Combining and Responses). Every packet counts as a possible configuration read, because ``in_ready`` is set before the packet is seen.
 
 Responses. Once ``rsp_valid`` is high it stays high, with ``rsp_flit`` unchanged, until the transfer.
 

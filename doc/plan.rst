@@ -266,7 +266,7 @@ Flow control
      - Rule in the block
    * - ``in_*``
      - valid/ready, ``in_ready`` registered
-     - ``in_ready`` is high when at least one list ID, one egress entry and one response entry remain free after the claims in flight and in the present cycle, and the block is neither in reset nor in the quarantine
+     - ``in_ready`` is high when at least one list ID, one egress entry and one response entry remain free after the claims in flight and in the present cycle, no close or walk holds it low, and the block is neither in reset nor in the quarantine
    * - ``rsp_*``
      - valid/ready
      - output register held until the transfer, priority buffer first
@@ -350,7 +350,7 @@ Most bank gates take their clock from a unit gate rather than from ``clk``. A un
 
 The bank gates of ``rcc_ingress`` and of the return register stay on ``clk``. The L0 register loads in the cycle of ``in_valid`` and the return register in the cycle of ``xret_valid``, and no registered flag foresees either.
 
-The registers that are not gated are the reset synchronizer, the window timer and age bounds, the ``in_ready`` logic and its counts, the crossbar credit count with its input register and ``xreq_valid``, the return register's valid flop, the owed return credits and ``xret_credit``, and the spare scan flops (section Spare cells). The window timer is free-running, so it stays on ``clk`` even while no list is open. The quarantine counter is gated off once the quarantine ends. With the port idle and the clock running, every unit gate is closed. Only the tree down to the unit gates and to the bank gates left on ``clk``, these registers and leakage then draw power. The standard-cell power of the idle port must stay within 15% of that of the sustained workload.
+The registers that are not gated are the reset synchronizer, the window timer and age bounds, the ``in_ready`` logic and its counts, the crossbar credit count with its input register and ``xreq_valid``, the return register's valid flop, the owed return credits and ``xret_credit``, and the spare scan flops (section Spare cells). The window timer is free-running, so it stays on ``clk`` even while no list is open. The quarantine counter is gated off once the quarantine ends. With the port idle and the clock running, every unit gate is closed. Only the tree down to the unit gates and to the bank gates left on ``clk``, these registers and leakage then draw power. The standard-cell power of the idle port must stay within 15% of that of the sustained workload, at the slow corner (SS, 0.63 V, 100 C) like every other target.
 
 Library use
 -----------
@@ -708,6 +708,7 @@ Queues and flow control:
 - Every accepted packet reserves one list ID and one egress entry until L2 resolves it. A join or a configuration packet returns both, an allocation keeps the ID, and a single request keeps both.
 - A configuration read takes a response entry at its acceptance. Any packet may be a configuration read and a registered ``in_ready`` cannot know the next packet's opcode, so ``in_ready`` is low whenever the response queue has no free entry.
 - A close takes its egress entry when it is picked into the candidate queue, and only if the egress queue has more free entries than ``in_ready`` may admit. The walk holds up to two response credits ahead of its reads under the same rule.
+- At one request per cycle ``in_ready`` hands every freed entry to the next packet, so under that rule alone a close, or the walk behind a stream of configuration reads, could wait without end. Each of the two counts the entries of its queue freed while it is blocked (the walk only while it holds no credit), and the count clears in any cycle in which it is not blocked. At 16 it holds ``in_ready`` low until it takes an entry. The hold lasts one cycle when the queue has a free entry, so the stream loses at most one cycle in 17 to each of them.
 - The egress queue and the response queue are both ``rcc_queue``, which has two push ports and writes the first port's entry ahead of the second's in one cycle. In the egress queue a close goes ahead of a single request pushed in the same cycle. In the response queue a configuration read goes ahead of a walk member.
 - ``xreq_credit`` is registered, so a pulse in cycle k is usable from cycle k + 2, when the head can move to the output register, and its flit has ``xreq_valid`` high in cycle k + 3 at the earliest.
 - A list becomes SENT at the edge where the crossbar samples its flit. A result for a list that is queued but not yet sent, or sampled before that edge, is dropped.

@@ -50,6 +50,8 @@ package rcc_bench_pkg;
     bit withhold;
     longint grant_start;
     int allowance = -1;                   // credits still to grant, no limit when negative
+    int credit_delay;                     // credit back this many cycles after its flit, 0 for at once
+    longint credit_due[$];
 
     int result_credits;                   // held by the crossbar
     result_t pending[$];
@@ -69,6 +71,7 @@ package rcc_bench_pkg;
     int parked_ids[int];
 
     int requests_received;
+    longint request_cycles[$];
     int results_sent;
     int duplicates_sent;
     int unknown_sent;
@@ -115,6 +118,9 @@ package rcc_bench_pkg;
       pending.push_back(result);
       waiting[result.id] = 1;
       requests_received++;
+      request_cycles.push_back(cycle);
+      if (credit_delay > 0)
+        credit_due.push_back(cycle + credit_delay);
       return old;
     endfunction
 
@@ -132,6 +138,7 @@ package rcc_bench_pkg;
       recent.delete();
       echoes.delete();
       waiting.delete();
+      credit_due.delete();
       withhold = 0;
       hold = 0;
     endfunction
@@ -143,6 +150,8 @@ package rcc_bench_pkg;
     endfunction
 
     function bit grant(longint cycle);
+      if (credit_delay > 0)
+        return grant_returned(cycle);
       if (cycle < grant_start || withhold || allowance == 0 || request_credits + 1 > credit_limit)
         return 0;
       if (!random.chance(grant_percent))
@@ -150,6 +159,19 @@ package rcc_bench_pkg;
       if (allowance > 0)
         allowance--;
       return 1;
+    endfunction
+
+    // CREDITS BACK A FIXED TIME AFTER THEIR FLITS
+    // The port owns credit_limit credits and grants the ones it has not yet handed out one per cycle.
+    // A credit driven here is sampled at the next edge, so it is granted one cycle before it falls due.
+    function bit grant_returned(longint cycle);
+      if (cycle < grant_start || withhold)
+        return 0;
+      if (credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+        void'(credit_due.pop_front());
+        return 1;
+      end
+      return request_credits + credit_due.size() < credit_limit;
     endfunction
 
     function void release_word(word_t word);

@@ -1856,6 +1856,217 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // CLAIMS ON QUEUE ENTRIES UNDER FULL INGRESS
+  // in_valid stays high in every phase, so each queue entry that frees up is offered to the ingress
+  // channel at once. A close or a response walk must still get its entry within a bound.
+  int close_bound;
+  int member_bound;
+  int claims_line;
+
+  localparam int CLAIMS_TRAFFIC = 6000;
+
+  // The interface note's bounds: a close is requested within 3 cycles of its window's end and queued
+  // at most 17 freed entries and 20 cycles later, behind at most QUEUE_DEPTH (8) flits. The walk takes
+  // one response entry in 17 freed ones, and its member then waits behind at most 8 queued responses.
+  localparam int CLAIMS_QUEUE_DEPTH = 8;
+  localparam int CLAIMS_FREED = 17;
+
+  task automatic claims_restart(int credits, int delay);
+    pulse_reset(4);
+    ingress_queue.delete();
+    gap_left = 0;
+    crossbar.credit_limit = credits;
+    crossbar.credit_delay = delay;
+    await_open();
+  endtask
+
+  function automatic longint claims_sent(word_t word);
+    foreach (model.lists[i])
+      if (model.lists[i].add && model.lists[i].word == word)
+        return model.lists[i].sent_cycle;
+    return -1;
+  endfunction
+
+  // MERGED ADDS BEHIND SINGLE REQUESTS
+  // The wait of a list runs from the end of its window to the edge at which its add is on xreq_flit
+  task automatic merged_adds(int credits, int delay, int length);
+    bit [11:0] destination;
+    longint start;
+    longint sent;
+    longint wait_cycles;
+    longint flits;
+    int packet;
+    int count;
+    int unsent;
+    int late;
+    int answered;
+    int longest;
+    int gap;
+    int bound;
+    longint accepted;
+
+    note($sformatf("claims: one add to a new key in 200 packets, the rest single stores, %0d crossbar credits back %0d cycles after their flits",
+                   credits, delay));
+    packet = 0;
+    start = cycle;
+    flits = crossbar.requests_received;
+    accepted = transfers;
+    while (cycle < start + length) begin
+      while (ingress_queue.size() < 4) begin
+        if (packet % 200 == 0) begin
+          destination = 12'(random.next());
+          push_request(4'h2, destination, key_address(destination, random.range(0, 127), claims_line), add_operand());
+          claims_line++;
+        end else begin
+          push_single(4'h1, 12'(random.next()), cold_address(8'hD1));
+        end
+        packet++;
+      end
+      @(negedge clk);
+    end
+    note($sformatf("claims: %0d packets accepted, one crossbar request in %0.2f cycles",
+                   transfers - accepted, real'(length) / real'(crossbar.requests_received - flits)));
+
+    // Longest gap between flits while single requests keep the crossbar queue full
+    gap = 1;
+    foreach (crossbar.request_cycles[i])
+      if (i > 0 && crossbar.request_cycles[i - 1] >= start + 100 && crossbar.request_cycles[i] <= start + length)
+        gap = int'(crossbar.request_cycles[i] - crossbar.request_cycles[i - 1]) > gap ?
+              int'(crossbar.request_cycles[i] - crossbar.request_cycles[i - 1]) : gap;
+    bound = close_bound > 0 ? close_bound : 3 + 20 + (CLAIMS_FREED + CLAIMS_QUEUE_DEPTH) * gap;
+
+    // Lists still unsent when in_valid falls
+    unsent = 0;
+    foreach (model.requests[i])
+      if (model.requests[i].kind == KIND_COMBINABLE &&
+          model.requests[i].cycle + model.requests[i].window + bound < cycle &&
+          claims_sent(model.requests[i].word) < 0) begin
+        unsent++;
+        fail($sformatf("claims: list opened in cycle %0d not sent by the end of the traffic in cycle %0d",
+                       model.requests[i].cycle, cycle));
+      end
+    ingress_queue.delete();
+    wait_ingress();
+    drain(4000);
+
+    count = 0;
+    late = 0;
+    answered = 0;
+    longest = 0;
+    foreach (model.requests[i])
+      if (model.requests[i].kind == KIND_COMBINABLE) begin
+        count++;
+        if (model.requests[i].answered)
+          answered++;
+        else
+          fail($sformatf("claims: add of cycle %0d has no response", model.requests[i].cycle));
+        sent = claims_sent(model.requests[i].word);
+        if (sent < 0) begin
+          fail($sformatf("claims: list opened in cycle %0d never sent", model.requests[i].cycle));
+          continue;
+        end
+        wait_cycles = sent - (model.requests[i].cycle + model.requests[i].window);
+        if (wait_cycles > longest)
+          longest = int'(wait_cycles);
+        if (wait_cycles > bound)
+          late++;
+      end
+    $display("CLAIMS close_wait_max %0d cycles, bound %0d (%0d credits back after %0d cycles, longest gap between flits %0d, %0d lists, %0d answered, %0d unsent at the end of the traffic)",
+             longest, bound, credits, delay, gap, count, answered, unsent);
+    if (count == 0)
+      fail("claims: no list opened");
+    if (late > 0)
+      fail($sformatf("claims: %0d of %0d lists sent more than %0d cycles after their window", late, count, bound));
+  endtask
+
+  // FURTHER MEMBERS BEHIND CONFIGURATION READS
+  // The wait of a member runs from the edge at which its list's result was accepted to its response
+  // transfer, so the crossbar latency and the window are left out.
+  task automatic further_members(int ready_value);
+    bit [11:0] destination;
+    bit [47:0] address;
+    int count;
+    int missing;
+    int longest;
+    int wait_cycles;
+    int bound;
+
+    note($sformatf("claims: window 8, 32 adds to four keys, then a configuration read in every cycle, rsp_ready in %0d%% of cycles",
+                   ready_value));
+    ready_mode = ready_value < 100 ? 2 : 0;
+    ready_percent = ready_value;
+    set_window(8);
+    for (int k = 0; k < 4; k++) begin
+      destination = {4'(k), 8'(61 * k + 5)};
+      address = key_address(destination, 29 * k + 7, claims_line);
+      claims_line++;
+      repeat (8)
+        push_request(4'h2, destination, address, add_operand());
+    end
+    repeat (4000) begin
+      while (ingress_queue.size() < 4)
+        push_read(random.range(0, 7));
+      @(negedge clk);
+    end
+
+    count = 0;
+    missing = 0;
+    longest = 0;
+    foreach (model.requests[i])
+      if (model.requests[i].kind == KIND_COMBINABLE) begin
+        count++;
+        if (!model.requests[i].answered) begin
+          missing++;
+          continue;
+        end
+        wait_cycles = int'(model.requests[i].answer_cycle - model.requests[i].list.accept_cycle);
+        if (wait_cycles > longest)
+          longest = wait_cycles;
+      end
+    $display("CLAIMS member_wait_max %0d cycles (rsp_ready %0d%%, %0d of %0d members answered while the reads ran)",
+             longest, ready_value, count - missing, count);
+    if (count != 32)
+      fail($sformatf("claims: %0d of 32 adds accepted", count));
+    if (missing > 0)
+      fail($sformatf("claims: %0d of %0d members without a response after 4000 cycles of reads", missing, count));
+    // Every further member waits for its own entry and those of the members walked ahead of it, and
+    // rsp_ready low stretches the transfers that free the entries
+    bound = member_bound > 0 ? member_bound :
+            (100 * (CLAIMS_FREED * (count - 4) + CLAIMS_QUEUE_DEPTH + 20) + ready_value - 1) / ready_value;
+    $display("CLAIMS member bound %0d cycles", bound);
+    if (longest > bound)
+      fail($sformatf("claims: a member waited %0d cycles after its list's result, bound %0d", longest, bound));
+    ingress_queue.delete();
+    drain(4000);
+  endtask
+
+  task automatic run_claims();
+    close_bound = 0;
+    member_bound = 0;
+    void'($value$plusargs("close_bound=%d", close_bound));
+    void'($value$plusargs("member_bound=%d", member_bound));
+    claims_line = 500000;
+    watchdog = 150000;
+
+    // A result due 9 cycles after its flit is driven at the next falling edge and sampled 10 cycles after the flit
+    crossbar.latency_min = 9;
+    crossbar.latency_max = 9;
+
+    crossbar.credit_limit = 2;
+    crossbar.credit_delay = 4;
+    await_open();
+    merged_adds(2, 4, CLAIMS_TRAFFIC);
+    claims_restart(9, 7);
+    merged_adds(9, 7, CLAIMS_TRAFFIC);
+    claims_restart(63, 1);
+    merged_adds(63, 1, CLAIMS_TRAFFIC);
+
+    claims_restart(63, 1);
+    further_members(100);
+    claims_restart(63, 1);
+    further_members(90);
+  endtask
+
   // SET AND ID SWEEP
   // Every batch opens four lists in one set at once, so the set is full and each way holds one of
   // them. The fifth key comes while all four are open and must be sent single.
@@ -2154,6 +2365,7 @@ module rcc_tb;
       "config": run_config();
       "resources": run_resources();
       "results": run_results();
+      "claims": run_claims();
       "reset": run_reset();
       "random": run_random();
       "sweep": run_sweep();

@@ -1,6 +1,6 @@
 --- a/rtl/rcc_ingress.sv
 +++ b/rtl/rcc_ingress.sv
-@@ -109,7 +109,7 @@
+@@ -111,7 +111,7 @@
    end
  
    // DECODE

@@ -1,6 +1,6 @@
 --- a/rtl/rcc.sv
 +++ b/rtl/rcc.sv
-@@ -161,6 +161,7 @@
+@@ -162,6 +162,7 @@
    logic                         result_valid;
    logic                         accept_valid;
    logic [6:0]                   accept_id;
@@ -8,7 +8,7 @@
    logic                         result_write_enable;
    logic [6:0]                   result_write_address;
    logic [63:0]                  result_write_data;
-@@ -291,6 +292,7 @@
+@@ -295,6 +296,7 @@
      .response_queue_pop  (queue_pop),
      .walk_credit_take    (walk_credit_take),
      .walk_credit_return  (walk_credit_return),
@@ -16,7 +16,7 @@
      .egress_credit       (egress_credit),
      .response_credit     (response_credit),
      .initial_credit_tick (initial_credit_tick)
-@@ -537,6 +539,7 @@
+@@ -543,6 +545,7 @@
      .result_valid         (result_valid),
      .accept_valid         (accept_valid),
      .accept_id            (accept_id),
@@ -26,7 +26,7 @@
      .result_write_data    (result_write_data),
 --- a/rtl/rcc_ingress.sv
 +++ b/rtl/rcc_ingress.sv
-@@ -41,6 +41,7 @@
+@@ -43,6 +43,7 @@
    input  logic                         response_queue_pop,
    input  logic                         walk_credit_take,
    input  logic [1:0]                   walk_credit_return,
@@ -34,7 +34,7 @@
  
    // CREDITS
    output logic [QUEUE_COUNT_WIDTH-1:0] egress_credit,
-@@ -71,7 +72,7 @@
+@@ -73,7 +74,7 @@
    logic [WIDE-1:0] response_credit_next;
    logic        in_ready_next;
  
@@ -43,7 +43,7 @@
  
    assign accept = in_valid & in_ready;
    assign config_read_accept = accept & (in_flit[115:112] == OPCODE_CONFIG_READ);
-@@ -156,11 +157,15 @@
+@@ -158,11 +159,15 @@
    end
  
    // STATUS BIT 0
