@@ -16,7 +16,7 @@ YOSYS    = /usr/bin/time -f '%e' -o $(BUILD)/logs/$(1).seconds \
 	yosys -q -l $(BUILD)/logs/$(1).log -c $(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route clock_eco eco final floorplan-image views views-check views-check-fault signoff signoff-record ci-place place-ci ci check-floorplan report-endpoints report-clock-tree report-hold-cells clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan global_place place cts global_route detail_route clock_eco eco eco2 final floorplan-image views views-check views-check-fault signoff signoff-record ci-place place-ci ci check-floorplan report-endpoints report-clock-tree report-hold-cells clean-flow FORCE
 
 all: final
 
@@ -282,8 +282,35 @@ $(BUILD)/reports/5_3_eco_%_summary.txt: $(BUILD)/5_3_eco.odb $(STAMPS)/report.ha
 eco: $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_func_summary.txt $(BUILD)/reports/5_3_eco_shift_summary.txt
 	@cat $(BUILD)/reports/5_3_eco_func_summary.txt $(BUILD)/reports/5_3_eco_shift_summary.txt
 
+# SECOND TIMING ECO
+# The first round times the clock ECO's extraction, and the reroute of the
+# nets it touched can take a hold path below its margin (record 30: an input
+# port path from +19.7 to -3.9 ps at SS). The same script runs once more on
+# the first round's result and its extraction, which the finish stage reads.
+$(STAMPS)/timing_eco2.hash: $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_func_summary.txt FORCE
+	$(call stamp,$< $(BUILD)/reports/5_3_eco_func.spef flow/timing_eco.tcl $(FLOW_COMMON) $(SDC_FILES),threads=$(ECO_THREADS))
+
+$(BUILD)/5_4_eco_repair.odb: private THREADS = $(ECO_THREADS)
+
+$(BUILD)/5_4_eco_repair.odb: $(STAMPS)/timing_eco2.hash
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(call OPENROAD,5_4_eco_repair,flow/timing_eco.tcl)
+
+$(STAMPS)/eco2_route.hash: $(BUILD)/5_4_eco_repair.odb FORCE
+	$(call stamp,$< flow/eco_route.tcl $(FLOW_COMMON),threads=$(ECO_THREADS) windows=$(ECO_WINDOWS) passes=$(ECO_PASSES))
+
+$(BUILD)/5_4_eco.odb: private THREADS = $(ECO_THREADS)
+
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco2_route.hash
+	$(call eco_route_loop,$(BUILD),5_4_eco_repair,5_4_eco,$(ECO_PASSES),$(ECO_WINDOWS),$(ECO_THREADS),)
+
+$(BUILD)/reports/5_4_eco_%_summary.txt: $(BUILD)/5_4_eco.odb $(STAMPS)/report.hash
+	STAGE=5_4_eco MODE=$* $(call OPENROAD,5_4_eco_$*,flow/report.tcl)
+
+eco2: $(BUILD)/5_4_eco.odb $(BUILD)/reports/5_4_eco_func_summary.txt $(BUILD)/reports/5_4_eco_shift_summary.txt
+	@cat $(BUILD)/reports/5_4_eco_func_summary.txt $(BUILD)/reports/5_4_eco_shift_summary.txt
+
 # FILL, NETLIST AND GDS
-$(STAMPS)/finish.hash: $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/finish.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(FLOW_COMMON),)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/library.tcl
 
-open_stage 5_3_eco {}
+open_stage 5_4_eco {}
 
 global_connect
 require_connected_supplies

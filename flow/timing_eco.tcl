@@ -1,7 +1,12 @@
 source flow/settings.tcl
 source flow/library.tcl
 
-open_stage 5_2_clock
+# The first round starts from the clock ECO's database. A second round starts
+# from the first one's result and its own extraction, because the reroute of
+# the touched nets can move their loads by several fF.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_clock"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+open_stage $eco_from
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
@@ -10,7 +15,7 @@ set block [ord::get_db_block]
 # does not save its database: extracting here would order every wire of the
 # block and drop the router's patches from the database this stage saves.
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_clock_func.spef
+  read_spef -corner $corner $report_dir/${eco_from}_func.spef
 }
 read_mode func
 foreach corner {slow fast} {
@@ -82,5 +87,5 @@ foreach net $nets {
   }
 }
 puts "timing ECO: [llength $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-save_stage 5_3_eco_repair
+global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
+save_stage ${eco_to}_repair
