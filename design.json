@@ -53,7 +53,6 @@
       "+test=config",
       "+test=resources",
       "+test=results",
-      "+test=claims",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

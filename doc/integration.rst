@@ -228,7 +228,7 @@ Port delays in the hand-off SDC
 
 The project's constraints count each budget from the mean clock arrival at the block's registers, by way of a reference flop whose arrival is nearest that mean. The hand-off SDC counts from the clock edge at the ``clk`` pin instead. An input delay is the budget plus the clock arrival at the reference flop, and an output delay is the budget less it. OpenSTA takes the late arrival for a ``-max`` delay and the early one for a ``-min`` delay, so the SDC does the same. The arrival differs from corner to corner, which is why each mode has one SDC for each corner.
 
-At the slow corner in ``func`` mode, for example, the west inputs' budgets of 400 ps and 0 ps become ``-max 891.28`` and ``-min 425.23``, and the west outputs' 420 ps and 0 ps become ``-max -71.28`` and ``-min -425.23``. The arrivals below come from ``make views`` on the routed A database of record 10 (RTL of commit 96d370e, flow of commit a54acdd).
+At the slow corner in ``func`` mode, for example, the west inputs' budgets of 400 ps and 0 ps become ``-max 807.34`` and ``-min 350.39``, and the west outputs' 420 ps and 0 ps become ``-max 12.66`` and ``-min -350.39``. The arrivals below come from ``make views`` on the routed A database of record 30. Every register is timed in both modes, so the two modes have the same reference flop and arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -240,40 +240,40 @@ At the slow corner in ``func`` mode, for example, the west inputs' budgets of 40
      - Mean over the registers (ps)
    * - ``func``
      - slow
-     - 491.28
-     - 425.23
-     - 458.26
+     - 407.34
+     - 350.39
+     - 378.86
    * - ``func``
      - typical
-     - 365.86
-     - 317.22
-     - 341.54
+     - 302.04
+     - 261.59
+     - 281.82
    * - ``func``
      - fast
-     - 293.53
-     - 256.15
-     - 274.84
+     - 243.94
+     - 211.33
+     - 227.64
    * - ``shift``
      - slow
-     - 485.47
-     - 425.33
-     - 455.42
+     - 407.34
+     - 350.39
+     - 378.86
    * - ``shift``
      - typical
-     - 358.90
-     - 314.49
-     - 336.93
+     - 302.04
+     - 261.59
+     - 281.82
    * - ``shift``
      - fast
-     - 288.22
-     - 253.39
-     - 270.74
+     - 243.94
+     - 211.33
+     - 227.64
 
 The B stepping's arrivals, from the routed B database named in section View check, are within 0.4 ps of these. Its reference flop in ``func`` mode at the slow corner is another flop, ``u_wait_list.u_slot_pool.bitmap[372]_reg``.
 
 In shift mode the SDC holds the SE pin of every scan flop at 1 and leaves ``scan_en`` and the clock gates' test enables free, because OpenSTA passes no clock edge through a gate whose test enable is constant. Every register is then timed in both modes, with the project's SDC and the hand-off SDC alike, and the mean counts every register.
 
-The Liberty views give the latency as clock-tree-path arcs on ``clk``, for a rising edge:
+The Liberty views of record 30 give the latency as clock-tree-path arcs on ``clk``, for a rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -282,14 +282,14 @@ The Liberty views give the latency as clock-tree-path arcs on ``clk``, for a ris
      - Least (ps)
      - Greatest (ps)
    * - slow
-     - 383.60
-     - 475.32
+     - 316.22
+     - 395.07
    * - typical
-     - 290.36
-     - 358.44
+     - 237.21
+     - 296.51
    * - fast
-     - 235.90
-     - 290.58
+     - 191.92
+     - 241.36
 
 View check
 ~~~~~~~~~~
@@ -339,4 +339,4 @@ We ran the views and the check on three databases. A is the routed database of r
 
 On A, ``make views-check-fault`` caught all five faults. With the typical SPEF cut in half, 35,434 loaded drivers had no parasitics, every slack moved (worst setup 171.96 ps against 218.97 ps), and the manifest check found the SPEF short and without its last line. With the slow view in place of the fast one, the latest outputs read 813.6, 586.6 and 813.6 ps. The abstract check named ``scan_en`` as missing from the LEF, and the GDS check the outline.
 
-The hand-off of the B stepping is therefore complete only from a routed B database. The routed B database above is a trial copy outside the make chain. ``make b-eco`` now routes the ECO nets itself (runs, record 17), but the views have not been written from a database it routed, and no B database has been through layout sign-off.
+The hand-off of the B stepping is therefore complete only from a routed B database. The routed B database above is a trial copy outside the make chain. ``make b-eco`` routes the ECO nets itself (runs, record 17), and ``make b-views`` writes and checks the views of the database it routes.

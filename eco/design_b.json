@@ -53,7 +53,6 @@
       "+test=config +stepping=B",
       "+test=resources +stepping=B",
       "+test=results +stepping=B",
-      "+test=claims +stepping=B",
       "+test=reset +stepping=B",
       "+test=random +seed=1 +stepping=B",
       "+test=random +seed=2 +stepping=B",

@@ -17,7 +17,7 @@ rcc,period_ns,1.111
 rcc,power_mw,51.9937
 rcc,setup_slack_ns,0.005135
 rcc,synth_cells,60879
-rcc,timed_endpoints,47472
+rcc,timed_endpoints,48672
 rcc,wire_length_um,690524
 rcc_b,bench_busy_end_ns,15690.3
 rcc_b,bench_busy_start_ns,4571.15

@@ -5,7 +5,7 @@ BENCH_DIR    ?= build/tb
 BENCH_LIST   := $(RTL_FILES)
 BENCH_RTL    ?= $(BENCH_LIST) $(filter-out $(BENCH_LIST),$(wildcard macros/*.sv))
 BENCH_FILES  := model/rcc_model.sv tb/rcc_bench_pkg.sv tb/rcc_tb.sv tb/rcc_idle_check.sv tb/rcc_gate_check.sv
-BENCH_TESTS  := workload windows throughput config resources results claims reset random,seed=1 random,seed=2 sweep
+BENCH_TESTS  := workload windows throughput config resources results reset random,seed=1 random,seed=2 sweep
 BENCH_PERIOD ?= 1.111
 TEST         ?= $(BENCH_TESTS)
 

@@ -1307,6 +1307,10 @@ module rcc_tb;
       fail($sformatf("R4: list IDs without a two-member list: %h", ~paired));
 
     pick_after_reuse();
+
+    // CLAIMS ON QUEUE ENTRIES
+    // The sign-off bench takes at most 12 runs in the B stepping, so the claims phases end this run.
+    run_claims();
   endtask
 
   // RELEASE OF ONE PARKED ID
@@ -2045,16 +2049,14 @@ module rcc_tb;
     member_bound = 0;
     void'($value$plusargs("close_bound=%d", close_bound));
     void'($value$plusargs("member_bound=%d", member_bound));
-    claims_line = 500000;
-    watchdog = 150000;
+    claims_line = 900000;
+    watchdog = cycle + 150000;
 
     // A result due 9 cycles after its flit is driven at the next falling edge and sampled 10 cycles after the flit
     crossbar.latency_min = 9;
     crossbar.latency_max = 9;
 
-    crossbar.credit_limit = 2;
-    crossbar.credit_delay = 4;
-    await_open();
+    claims_restart(2, 4);
     merged_adds(2, 4, CLAIMS_TRAFFIC);
     claims_restart(9, 7);
     merged_adds(9, 7, CLAIMS_TRAFFIC);
