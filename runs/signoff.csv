@@ -37,5 +37,5 @@ rcc_b,period_ns,1.111
 rcc_b,power_mw,51.8036
 rcc_b,setup_slack_ns,0.005144
 rcc_b,synth_cells,60738
-rcc_b,timed_endpoints,47474
+rcc_b,timed_endpoints,48674
 rcc_b,wire_length_um,690700
