@@ -227,7 +227,7 @@ First-response bound: when a result is accepted at edge ``A``, ``rsp_ready`` is 
 
 Further members are not starved. The block counts the cycles in which a first response takes the channel while a further member or a configuration read waits behind it. At 32 it withholds return credits until a response that waited has been transferred, and then returns the withheld credits, at most one per cycle. The 8-cycle bound is therefore kept by slowing the arrival of results. Between two transfers from the response queue with ``rsp_ready`` high, at most the first responses of those 32 cycles plus those of the results already credited (at most 8) or already accepted are transferred, so a further member waits one such round for each queued response ahead of it and one for itself.
 
-Further members behind configuration reads. A configuration read takes its response entry at acceptance, so a stream of reads could take every entry that the response queue frees. Once 16 entries have been freed while the walk of further members waits with none, ``in_ready`` is held low until the walk has the next one. While reads keep coming, a further member is transferred within ``17k + 28`` transfers from the response queue after its list's result is accepted, where ``k`` counts that member and the further members walked ahead of it since then.
+Further members behind configuration reads. A configuration read takes its response entry at acceptance, so a stream of reads could take every entry that the response queue frees. Once 16 entries have been freed while the walk of further members waits with none, ``in_ready`` is held low until the walk has the next one. The walk's count stops at 16 in the cycle that raises the hold and clears in the cycles in which the walk takes the entry and holds it, so each member costs up to 19 freed entries. While reads keep coming, a further member is transferred within ``19k + 28`` transfers from the response queue after its list's result is accepted, where ``k`` counts that member and the further members walked ahead of it since then.
 
 Flow control
 ------------

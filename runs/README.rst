@@ -388,7 +388,7 @@ The picture figures/place_c1a8232.png and the excerpts in reports/ named after c
 Known weaknesses
 ----------------
 
-- Behind a stream of configuration reads the walk takes one response entry for every 17 freed, so further members are answered at about one in 17 queue transfers (485 cycles for the 28th member in the claims phases, record 30). The interface note states that bound; a hold kept until the walk holds two credits could double that share.
+- Behind a stream of configuration reads the walk takes one response entry for every 19 freed (the 16 it counts and those freed in the cycles in which it raises the hold, takes the entry and holds it), so further members are answered at about one in 19 queue transfers (485 cycles for the 28th member in the claims phases, record 30). The interface note states that bound; a hold kept until the walk holds two credits could double that share.
 - The interface note's close bound has two parts, the merged add queued by ``E + 23 + 17T`` and sampled by the crossbar by ``E + 23 + 25T``. The bench sees only the crossbar side, so it checks the second alone, with ``T`` taken as the longest gap between flits of the phase.
 - The claims phases end the ``resources`` run rather than standing as a run of their own, because sign-off takes at most 12 bench runs and the B stepping's bench already has 12. They start with a reset, so nothing of the resources phases carries into them.
 - The timing ECO repairs on the extraction of the database before it, and its reroute moves the parasitics of the nets it touches. On record 30 the first round took one input port path from +19.7 to -3.9 ps of hold at SS. A second round on the first one's extraction mended it, and its own 8 rerouted nets were checked only by the final extraction and sign-off.

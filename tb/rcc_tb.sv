@@ -1871,9 +1871,11 @@ module rcc_tb;
 
   // The interface note's bounds: a close is requested within 3 cycles of its window's end and queued
   // at most 17 freed entries and 20 cycles later, behind at most QUEUE_DEPTH (8) flits. The walk takes
-  // one response entry in 17 freed ones, and its member then waits behind at most 8 queued responses.
+  // one response entry in up to 19 freed ones (its count stops at 16 and clears in the cycles in which
+  // it takes and holds the entry), and its member then waits behind at most 8 queued responses.
   localparam int CLAIMS_QUEUE_DEPTH = 8;
   localparam int CLAIMS_FREED = 17;
+  localparam int CLAIMS_WALK_FREED = 19;
 
   task automatic claims_restart(int credits, int delay);
     pulse_reset(4);
@@ -2036,7 +2038,7 @@ module rcc_tb;
     // Every further member waits for its own entry and those of the members walked ahead of it, and
     // rsp_ready low stretches the transfers that free the entries
     bound = member_bound > 0 ? member_bound :
-            (100 * (CLAIMS_FREED * (count - 4) + CLAIMS_QUEUE_DEPTH + 20) + ready_value - 1) / ready_value;
+            (100 * (CLAIMS_WALK_FREED * (count - 4) + CLAIMS_QUEUE_DEPTH + 20) + ready_value - 1) / ready_value;
     $display("CLAIMS member bound %0d cycles", bound);
     if (longest > bound)
       fail($sformatf("claims: a member waited %0d cycles after its list's result, bound %0d", longest, bound));

@@ -18,7 +18,7 @@ The figures are from record 30, the new layout of both steppings after the RTL c
 | L1 hit and allocate path keeps 60 ps for the B stepping | +538.3 ps through the kept L1 combine enable (`make check-l1-slack`) | record 30 |
 | One request per cycle (`bench_requests_per_cycle` at least 1.0) | 1.0 (sign-off goal) | record 30 |
 | First response at most 8 cycles after its result | held in every run (bench assertion), and in the gate-level runs of the final netlist (sign-off `gatesim`, 22 of 22) | record 30 |
-| Closes and further members not starved | with `in_valid` high in every cycle, merged adds reach the crossbar within the interface note's bound (longest 89 cycles after the window at one flit in 3.5 cycles), and further members behind a configuration read in every cycle within theirs (longest 485 cycles from the list's result, with `rsp_ready` high in 90% of cycles); before the change 9 of 9 lists and 23 of 32 members waited until the stream stopped | record 30 |
+| Closes and further members not starved | with `in_valid` high in every cycle, merged adds reach the crossbar within the interface note's bound (longest 89 cycles after the window at one flit in 3.5 cycles), and further members behind a configuration read in every cycle within theirs, `19k + 28` transfers from the response queue for the `k`-th member walked since the list's result (longest 485 cycles from the list's result, with `rsp_ready` high in 90% of cycles); before the change 9 of 9 lists and 23 of 32 members waited until the stream stopped | record 30 |
 | About 50,000 cells, `QUEUE_DEPTH` 4 to 12 | 60,749 cells after synthesis at `QUEUE_DEPTH` 8 (about 9% over the estimate, nothing padded or cut); 68,263 standard cells after the timing ECO | record 30 |
 | Outline 1:2, west and east long, 52% starting utilization with spares | die 118.1 x 236.0 um (27,869 um2, height over width 1.998); 57.1% routed | record 30 |
 | Spare cells 2 to 3% of standard-cell area, spread | 2.47%, every row point within 13.2 um of a cluster (`make check-spares`) | record 30 |
