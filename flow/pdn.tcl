@@ -88,6 +88,28 @@ puts [format "channel %.2f to %.2f um, %d extra M7 pairs" {*}$channel [llength $
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch_m7 \
   -offset [lindex $offsets 0] -number_of_straps [llength $offsets]
 
+# CHANNEL STRAPS
+# The macro halos cut the M5 straps that fall beside the columns, so the
+# channel's rows reach one M5 pair only and their M1/M2 rails carry the
+# current of up to 10.6 um of row to it. The drop along that stretch of rail
+# was 11 mV of the block's worst 21.2 mV on VSS, at the row ends beside the
+# wlp column (runs, record 31). An extra M5 pair halfway between the regular
+# ones, wherever it clears the halos, halves that stretch.
+set halo_x0 [expr {[lindex $channel 0] + $macro_halo}]
+set halo_x1 [expr {[lindex $channel 1] - $macro_halo}]
+set strap_offsets {}
+for {set offset [expr {0.300 + $strap_pitch / 2.0}]} {$core_x0 + $offset < $halo_x1} {set offset [expr {$offset + $strap_pitch}]} {
+  if {$core_x0 + $offset > $halo_x0 + 0.2 && $core_x0 + $offset + 0.5 < $halo_x1} {
+    lappend strap_offsets $offset
+  }
+}
+if {![llength $strap_offsets]} {
+  error "no room for a channel M5 pair between [format %.2f $halo_x0] and [format %.2f $halo_x1] um"
+}
+puts [format "channel rows %.2f to %.2f um, %d extra M5 pairs" $halo_x0 $halo_x1 [llength $strap_offsets]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [lindex $strap_offsets 0] -number_of_straps [llength $strap_offsets]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
