@@ -143,9 +143,16 @@ proc balance_bin {load} {
   return [list [expr {int($x / ($balance_bin_um * $dbu))}] [expr {int($y / ($balance_bin_um * $dbu))}]]
 }
 
-# A chain of count buffers in front of the loads, which share one net.
+# A chain of count buffers in front of the loads, which share one net. Each
+# new link drives the loads, so the last one made is the chain's last link.
+# In front of more than balance_wide_loads loads it is a BUFx12f: a BUFx4
+# before 14 wait-list gates drove 33 fF at 110 ps of slew and 70 ps of delay
+# once routed on record 30's layout, and those gates' registers arrived up to
+# 38 ps after the mean (runs, record 31).
+set balance_wide_loads  4
+set balance_wide_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc balance_chain {loads count} {
-  global block balance_master balance_count
+  global block balance_master balance_count balance_wide_loads balance_wide_master
   set x 0
   set y 0
   foreach load $loads {
@@ -158,7 +165,8 @@ proc balance_chain {loads count} {
   for {set link 0} {$link < $count} {incr link} {
     set driver_net [[lindex $loads 0] getNet]
     incr balance_count
-    set buffer [odb::dbInst_create $block $balance_master "clock_balance_$balance_count"]
+    set master [expr {$link == $count - 1 && [llength $loads] > $balance_wide_loads ? $balance_wide_master : $balance_master}]
+    set buffer [odb::dbInst_create $block $master "clock_balance_$balance_count"]
     set net [odb::dbNet_create $block "clock_balance_net_$balance_count"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net

@@ -16,9 +16,13 @@ read_spef $report_dir/5_2_route_func.spef
 read_mode func
 
 set late_limit_ps   20.0                  ;# a branch whose every sink is later than this is mended
-set early_limit_ps -25.0                  ;# a macro clock pin earlier than this gets delay
+set early_limit_ps -20.0                  ;# a macro clock pin earlier than this gets delay
+set early_register_limit_ps -16.0         ;# no mend takes a sink below this
 set delay_step_ps   24.0                  ;# a BUFx4 in a chain at SS (runs, record 16)
-set far_gate_um     20.0
+# On record 30's layout a buffer beside the gate made every branch whose gate
+# stood 20 to 33 um away later by up to 7 ps, and every one 42 um or more
+# away earlier by 3 to 18 ps (runs, record 31).
+set far_gate_um     40.0
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # ARRIVALS
@@ -153,6 +157,25 @@ proc min_offset {cell} {
   return [tcl::mathfunc::min {*}$values]
 }
 
+# The earliest and latest offsets of the sinks below a cell, or nothing when
+# a sink is mended already or none is timed.
+proc offset_range {cell} {
+  global below offset mended
+  set values {}
+  foreach sink [dict get $below $cell] {
+    if {[dict exists $mended $sink]} {
+      return {}
+    }
+    if {[dict exists $offset $sink]} {
+      lappend values [dict get $offset $sink]
+    }
+  }
+  if {![llength $values]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 proc inst_xy_um {inst} {
   global dbu
   lassign [$inst getLocation] x y
@@ -178,8 +201,12 @@ global_route -start_incremental
 # 54 um). Such a gate gets a second buffer beside it, which drives the long
 # wire. Moving the buffer there instead left the long wire on the leaf net,
 # which the global router keeps on M2 and M3, and 87 register clock pins
-# broke sign-off's 60 ps clock slew at TT. A balance buffer whose sinks are
-# all late is taken out of its chain, its loads joined to its input.
+# broke sign-off's 60 ps clock slew at TT. A balance buffer whose latest sink
+# is late is taken out of its chain, its loads joined to its input, when its
+# earliest sink stays at or after early_register_limit_ps: on record 30's
+# layout the read clock of a macro came 41.1 ps after the mean behind four
+# balance buffers that also fed its write clock at +13.8 ps, and the rule
+# that all its sinks be late kept them (runs, record 31).
 set far_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set moved 0
 set removed 0
@@ -218,14 +245,20 @@ foreach cell [lsort [dict keys $below]] {
 }
 foreach cell [lsort [dict keys $below]] {
   set inst [$block findInst $cell]
-  if {$inst eq "NULL" || ![string match clock_balance_* $cell] || [min_offset $cell] < $late_limit_ps} {
+  # A chain's wide last link stays, so that no BUFx4 is left to drive its loads.
+  if {$inst eq "NULL" || ![string match clock_balance_* $cell] || [$inst getMaster] ne $delay_master} {
+    continue
+  }
+  set range [offset_range $cell]
+  if {![llength $range] || [lindex $range 1] < $late_limit_ps
+      || [lindex $range 0] - $delay_step_ps < $early_register_limit_ps} {
     continue
   }
   set input_net [[$inst findITerm A] getNet]
   set output [$inst findITerm Y]
   set output_net [$output getNet]
-  puts [format "clock ECO: %s (sinks from %+.1f ps) taken out, %d loads joined to %s" \
-    $cell [min_offset $cell] [expr {[llength [$output_net getITerms]] - 1}] [$input_net getName]]
+  puts [format "clock ECO: %s (sinks from %+.1f to %+.1f ps) taken out, %d loads joined to %s" \
+    $cell {*}$range [expr {[llength [$output_net getITerms]] - 1}] [$input_net getName]]
   foreach sink [dict get $below $cell] {
     if {[dict exists $offset $sink]} {
       dict set offset $sink [expr {[dict get $offset $sink] - $delay_step_ps}]
@@ -247,7 +280,6 @@ foreach cell [lsort [dict keys $below]] {
 # mean at SS and the earliest reach 25 ps before it (runs, record 25), so the
 # window is closed from below as well: a leaf buffer whose registers all come
 # earlier than early_register_limit_ps gets one delay buffer at its input.
-set early_register_limit_ps -16.0
 set delayed 0
 set leaf_drivers {}
 foreach sink $sinks {
