@@ -62,6 +62,19 @@ proc arrival_ps {iterm} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
+# The same for any pin of the tree.
+proc pin_arrival_ps {pin} {
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      return ""
+    }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -138,6 +151,20 @@ lassign [spread $offset] low high
 puts [format "clock ECO: before, %d sinks from %.1f to %.1f ps around the register mean of %.1f ps, skew %.1f ps" \
   [llength $sinks] $low $high $mean [expr {$high - $low}]]
 
+# What taking a balance buffer out saves is its own delay, input to output,
+# read before any change: the 24 ps of a chain link on placement estimates was
+# 34.6 ps for one routed buffer before two wait-list gates (runs, record 31).
+set balance_delay [dict create]
+foreach cell [dict keys $below] {
+  if {[string match clock_balance_* $cell]} {
+    set from [pin_arrival_ps [get_pins $cell/A]]
+    set to [pin_arrival_ps [get_pins $cell/Y]]
+    if {$from ne "" && $to ne ""} {
+      dict set balance_delay $cell [expr {$to - $from}]
+    }
+  }
+}
+
 # Sinks behind a branch mended already are left to that fix.
 set mended [dict create]
 proc min_offset {cell} {
@@ -157,10 +184,13 @@ proc min_offset {cell} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# The earliest and latest offsets of the sinks below a cell, or nothing when
-# a sink is mended already or none is timed.
+# The earliest register offset and the latest offset of any sink below a
+# cell, or nothing when a sink is mended already or none is timed. A macro
+# pin taken early is mended below with delay buffers, so only registers count
+# for the earliest.
 proc offset_range {cell} {
   global below offset mended
+  set registers {}
   set values {}
   foreach sink [dict get $below $cell] {
     if {[dict exists $mended $sink]} {
@@ -168,12 +198,16 @@ proc offset_range {cell} {
     }
     if {[dict exists $offset $sink]} {
       lappend values [dict get $offset $sink]
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend registers [dict get $offset $sink]
+      }
     }
   }
   if {![llength $values]} {
     return {}
   }
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set earliest [expr {[llength $registers] ? [tcl::mathfunc::min {*}$registers] : 1000.0}]
+  return [list $earliest [tcl::mathfunc::max {*}$values]]
 }
 
 proc inst_xy_um {inst} {
@@ -201,16 +235,62 @@ global_route -start_incremental
 # 54 um). Such a gate gets a second buffer beside it, which drives the long
 # wire. Moving the buffer there instead left the long wire on the leaf net,
 # which the global router keeps on M2 and M3, and 87 register clock pins
-# broke sign-off's 60 ps clock slew at TT. A balance buffer whose latest sink
-# is late is taken out of its chain, its loads joined to its input, when its
-# earliest sink stays at or after early_register_limit_ps: on record 30's
-# layout the read clock of a macro came 41.1 ps after the mean behind four
-# balance buffers that also fed its write clock at +13.8 ps, and the rule
-# that all its sinks be late kept them (runs, record 31).
+# broke sign-off's 60 ps clock slew at TT. A nearer gate of the two smallest
+# sizes whose registers are all late is swapped for an ICGx4 when the timer
+# finds their arrival earlier by at least gate_gain_ps: on record 31's first
+# clock ECO a list's time gate 34 um from its buffer drove 8.5 fF with 50 ps
+# of delay and 58 ps of slew, and its registers came 36 ps after the mean.
+#
+# A balance buffer whose latest sink is late is taken out of its chain, its
+# loads joined to its input, when its earliest register stays at or after
+# early_register_limit_ps: on record 30's layout the read clock of a macro
+# came 41.1 ps after the mean behind four balance buffers that also fed its
+# write clock at +13.8 ps, and the rule that all its sinks be late kept them
+# (runs, record 31).
 set far_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set small_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+set wide_gate ICGx4_ASAP7_75t_L
+set gate_gain_ps 3.0
 set moved 0
 set removed 0
-foreach cell [lsort [dict keys $below]] {
+set resized 0
+foreach cell [lsort -dictionary [dict keys $below]] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || ![string match clock_gate_buffer_* $cell] || [min_offset $cell] < $late_limit_ps} {
+    continue
+  }
+  set gate [driver_of [$inst findITerm A]]
+  if {$gate eq "NULL" || ![is_gate $gate] || [[$gate getMaster] getName] ni $small_gates} {
+    continue
+  }
+  lassign [inst_xy_um $inst] x y
+  lassign [inst_xy_um $gate] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > $far_gate_um} {
+    continue
+  }
+  set probe [get_pins $cell/Y]
+  set gate_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction == output"]]
+  set old_master [[$gate getMaster] getName]
+  set old_time [pin_arrival_ps $probe]
+  replace_cell $gate_cell $wide_gate
+  report_worst_slack -max > /dev/null
+  set gain [expr {$old_time - [pin_arrival_ps $probe]}]
+  if {$gain < $gate_gain_ps} {
+    replace_cell $gate_cell $old_master
+    report_worst_slack -max > /dev/null
+    continue
+  }
+  incr resized
+  puts [format "clock ECO: %s (sinks from %+.1f ps): its gate %s %s to %s, %.1f ps earlier" \
+    $cell [min_offset $cell] [$gate getName] $old_master $wide_gate $gain]
+  foreach sink [dict get $below $cell] {
+    if {[dict exists $offset $sink]} {
+      dict set offset $sink [expr {[dict get $offset $sink] - $gain}]
+    }
+    dict set mended $sink 1
+  }
+}
+foreach cell [lsort -dictionary [dict keys $below]] {
   set inst [$block findInst $cell]
   if {$inst eq "NULL" || ![string match clock_gate_buffer_* $cell] || [min_offset $cell] < $late_limit_ps} {
     continue
@@ -243,25 +323,26 @@ foreach cell [lsort [dict keys $below]] {
     dict set mended $sink 1
   }
 }
-foreach cell [lsort [dict keys $below]] {
+foreach cell [lsort -dictionary [dict keys $below]] {
   set inst [$block findInst $cell]
   # A chain's wide last link stays, so that no BUFx4 is left to drive its loads.
   if {$inst eq "NULL" || ![string match clock_balance_* $cell] || [$inst getMaster] ne $delay_master} {
     continue
   }
   set range [offset_range $cell]
-  if {![llength $range] || [lindex $range 1] < $late_limit_ps
-      || [lindex $range 0] - $delay_step_ps < $early_register_limit_ps} {
+  if {![llength $range] || ![dict exists $balance_delay $cell] || [lindex $range 1] < $late_limit_ps
+      || [lindex $range 0] - [dict get $balance_delay $cell] < $early_register_limit_ps} {
     continue
   }
+  set saved [dict get $balance_delay $cell]
   set input_net [[$inst findITerm A] getNet]
   set output [$inst findITerm Y]
   set output_net [$output getNet]
-  puts [format "clock ECO: %s (sinks from %+.1f to %+.1f ps) taken out, %d loads joined to %s" \
-    $cell {*}$range [expr {[llength [$output_net getITerms]] - 1}] [$input_net getName]]
+  puts [format "clock ECO: %s (registers from %+.1f ps, sinks to %+.1f ps, %.1f ps) taken out, %d loads joined to %s" \
+    $cell {*}$range $saved [expr {[llength [$output_net getITerms]] - 1}] [$input_net getName]]
   foreach sink [dict get $below $cell] {
     if {[dict exists $offset $sink]} {
-      dict set offset $sink [expr {[dict get $offset $sink] - $delay_step_ps}]
+      dict set offset $sink [expr {[dict get $offset $sink] - $saved}]
     }
   }
   foreach load [$output_net getITerms] {
@@ -351,7 +432,7 @@ foreach sink $sinks {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "clock ECO: $moved buffers beside far gates, $removed balance buffers taken out, $added delay buffers added"
+puts "clock ECO: $resized gates resized, $moved buffers beside far gates, $removed balance buffers taken out, $added delay buffers added"
 
 # LEGALIZATION
 # Every cell that is not new or moved is locked.
