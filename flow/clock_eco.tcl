@@ -235,11 +235,9 @@ global_route -start_incremental
 # 54 um). Such a gate gets a second buffer beside it, which drives the long
 # wire. Moving the buffer there instead left the long wire on the leaf net,
 # which the global router keeps on M2 and M3, and 87 register clock pins
-# broke sign-off's 60 ps clock slew at TT. A nearer gate of the two smallest
-# sizes whose registers are all late is swapped for an ICGx4 when the timer
-# finds their arrival earlier by at least gate_gain_ps: on record 31's first
-# clock ECO a list's time gate 34 um from its buffer drove 8.5 fF with 50 ps
-# of delay and 58 ps of slew, and its registers came 36 ps after the mean.
+# broke sign-off's 60 ps clock slew at TT. A nearer late gate is left as it
+# is: an ICGx4 in place of 30 such gates moved no sink at either end of the
+# window, and its larger footprint shorted two held M2 wires (runs, record 31).
 #
 # A balance buffer whose latest sink is late is taken out of its chain, its
 # loads joined to its input, when its earliest register stays at or after
@@ -248,48 +246,8 @@ global_route -start_incremental
 # write clock at +13.8 ps, and the rule that all its sinks be late kept them
 # (runs, record 31).
 set far_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set small_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
-set wide_gate ICGx4_ASAP7_75t_L
-set gate_gain_ps 3.0
 set moved 0
 set removed 0
-set resized 0
-foreach cell [lsort -dictionary [dict keys $below]] {
-  set inst [$block findInst $cell]
-  if {$inst eq "NULL" || ![string match clock_gate_buffer_* $cell] || [min_offset $cell] < $late_limit_ps} {
-    continue
-  }
-  set gate [driver_of [$inst findITerm A]]
-  if {$gate eq "NULL" || ![is_gate $gate] || [[$gate getMaster] getName] ni $small_gates} {
-    continue
-  }
-  lassign [inst_xy_um $inst] x y
-  lassign [inst_xy_um $gate] gate_x gate_y
-  if {abs($x - $gate_x) + abs($y - $gate_y) > $far_gate_um} {
-    continue
-  }
-  set probe [get_pins $cell/Y]
-  set gate_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction == output"]]
-  set old_master [[$gate getMaster] getName]
-  set old_time [pin_arrival_ps $probe]
-  replace_cell $gate_cell $wide_gate
-  report_worst_slack -max > /dev/null
-  set gain [expr {$old_time - [pin_arrival_ps $probe]}]
-  if {$gain < $gate_gain_ps} {
-    replace_cell $gate_cell $old_master
-    report_worst_slack -max > /dev/null
-    continue
-  }
-  incr resized
-  puts [format "clock ECO: %s (sinks from %+.1f ps): its gate %s %s to %s, %.1f ps earlier" \
-    $cell [min_offset $cell] [$gate getName] $old_master $wide_gate $gain]
-  foreach sink [dict get $below $cell] {
-    if {[dict exists $offset $sink]} {
-      dict set offset $sink [expr {[dict get $offset $sink] - $gain}]
-    }
-    dict set mended $sink 1
-  }
-}
 foreach cell [lsort -dictionary [dict keys $below]] {
   set inst [$block findInst $cell]
   if {$inst eq "NULL" || ![string match clock_gate_buffer_* $cell] || [min_offset $cell] < $late_limit_ps} {
@@ -432,7 +390,7 @@ foreach sink $sinks {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "clock ECO: $resized gates resized, $moved buffers beside far gates, $removed balance buffers taken out, $added delay buffers added"
+puts "clock ECO: $moved buffers beside far gates, $removed balance buffers taken out, $added delay buffers added"
 
 # LEGALIZATION
 # Every cell that is not new or moved is locked.
