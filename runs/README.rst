@@ -348,6 +348,15 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 0
      - 0 (router, all ECO routes, sign-off ``routing``)
      - 68,263 cells, 57.1%; SIGNOFF FAIL under ``--release`` for ``rcc`` and ``rcc_b``, each only on VSS static IR (3.024% and 3.011%, in pending); own clock check (66.1 ps skew, one port register at 34.9 ps) and idle power at SS (21.6%) fail, in pending
+   * - channel M5 pair, wide balance links, clock ECO by routed delays: a new layout (record 31)
+     - cc8c97c (build and sign-off)
+     - both steppings to GDS, two release runs, own checks
+     - 5.8
+     - 0
+     - 5.0
+     - 0
+     - 0 (router, all ECO routes, sign-off ``routing``)
+     - 67,925 cells, 57.0%; SIGNOFF PASS under ``--release`` for ``rcc`` and ``rcc_b``; VSS IR 1.72%; own clock check 56.5 ps skew, port registers within 20.4 ps; idle power at SS (20.1%) fails, in pending
 
 Records
 -------
@@ -382,8 +391,9 @@ Records
 - 28: release 2.0: ``make signoff`` from a fresh clone and an empty build folder; the first invocation built everything and stopped at the sign-off command, which refuses ``--record`` in a release run, and the second, after the fix, rebuilt nothing and gave SIGNOFF PASS under ``--release`` for both steppings with every own check passing.
 - 29: release 2.1: one ``make signoff`` from a fresh clone and an empty build folder at commit 8c867b9 builds both steppings (record 26's databases byte for byte) and gives SIGNOFF PASS under ``--release`` for both with every own check passing, exit 0 in 4 h 42 min.
 - 30: a close or the walk that loses 16 freed queue entries to the ingress channel holds ``in_ready`` low until it takes one, for merged adds and further members starved by a full-rate stream (bench claims phases, failing before the change); shift mode constrained so that every register is timed; idle power judged at SS, where it misses (21.6%); a new layout of both steppings with a second timing ECO round, in which VSS static IR misses by 0.02 points.
+- 31: the VSS drop traced to the rails of the channel's rows, which reached one M5 pair, and an extra pair there (3.02% to 1.72%); the late clock branches of record 30 traced to a BUFx4 before 14 gates, buffers beside gates 20 to 33 um away and a balance buffer kept for a shared write clock, and the balance stage and clock ECO changed; three clock ECO forms on the new layout, the second of which shorted a resized gate to held wires; a new layout of both steppings signed off with skew 56.5 ps at SS.
 
-The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed, and figures/final_35ae9fd.png, figures/floorplan_35ae9fd.png and the excerpts named after 6d5afb1 from record 30. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
+The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed, figures/final_35ae9fd.png, figures/floorplan_35ae9fd.png and the excerpts named after 6d5afb1 from record 30, and figures/final_cc8c97c.png, figures/floorplan_cc8c97c.png and the excerpts named after cc8c97c from record 31. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 
 Known weaknesses
 ----------------
@@ -391,6 +401,8 @@ Known weaknesses
 - Behind a stream of configuration reads the walk takes one response entry for every 19 freed (the 16 it counts and those freed in the cycles in which it raises the hold, takes the entry and holds it), so further members are answered at about one in 19 queue transfers (485 cycles for the 28th member in the claims phases, record 30). The interface note states that bound; a hold kept until the walk holds two credits could double that share.
 - The interface note's close bound has two parts, the merged add queued by ``E + 23 + 17T`` and sampled by the crossbar by ``E + 23 + 25T``. The bench sees only the crossbar side, so it checks the second alone, with ``T`` taken as the longest gap between flits of the phase.
 - The claims phases end the ``resources`` run rather than standing as a run of their own, because sign-off takes at most 12 bench runs and the B stepping's bench already has 12. They start with a reset, so nothing of the resources phases carries into them.
+- The ECO stages reroute the nets of the cells they add, move or resize, not the held wires that a resized cell comes to cover. In record 31 a place gate resized from ICGx1 to ICGx4 by a trial form of the clock ECO shorted two held M2 wires, which sign-off ``routing`` and ``lvs`` found; the clock ECO no longer resizes, but the timing ECO still does (two cells on record 31), and only the sign-off checks would find such a short.
+- The skew over all sinks on record 31 is 56.5 ps at SS against the project's own 60 ps. Its latest sink is wlm1's read clock, 36.5 ps after the register mean, behind an ICGx5 read gate (the largest of the family the flow uses) and a balance chain that also clocks registers; its earliest are the scanner's registers at -19.9 ps. The clock ECO takes a balance buffer's saving as the buffer's own routed delay and does not model the load its loads add to the net they join.
 - The timing ECO repairs on the extraction of the database before it, and its reroute moves the parasitics of the nets it touches. On record 30 the first round took one input port path from +19.7 to -3.9 ps of hold at SS. A second round on the first one's extraction mended it, and its own 8 rerouted nets were checked only by the final extraction and sign-off.
 - The ECO route (``flow/eco_route.tcl``) routes in a scratch copy where every other wire is an obstruction. After its last pass a short fails the stage, since record 26 found one that the loop had copied into the chain, but other rule markers against those obstructions are listed and left to sign-off's ``routing`` check; the B stepping's route on record 26's database ends with two end-of-line keep-out markers, with which sign-off ``routing`` of the B layout passed. Read by hand on the finished layout (record 28), neither is found there by the router's checker; the held shapes that the scratch copy's obstructions stood for were not recovered.
 - The project's clock check counted 798 port registers and the sign-off command 826. The own check now finds them with the timer, registers that start or end a timed path at a port, scan chain ends included, and counts 826 on record 10's database with ``slot_free_count[5]_reg`` worst at 30.4 ps, as the command does. The two lists were compared by count and worst register, not name by name.
