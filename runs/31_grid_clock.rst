@@ -26,7 +26,7 @@ The grid now adds an M5 pair halfway between the regular ones wherever it clears
      - 12.3 mV, 1.76% (VDD 11.1 mV, 1.59%)
      - 29.5 um, 151.2 um, the row end west of the tag column
 
-The unchanged grid, rebuilt the same way, gives sign-off's figure again, so the comparison isolates the grid. Global routing of the new layout has no overflow, with M3 at 68.45% against 68.28% on record 30, and detailed routing reached zero violations after four iterations.
+The unchanged grid, rebuilt the same way, gives sign-off's figure again, so the comparison isolates the grid. Global routing of the new layout has no overflow, with M3 at 68.45% against 68.28% on record 30, and detailed routing reached zero violations in its fifth iteration.
 
 Clock skew and the port register
 --------------------------------
@@ -41,7 +41,7 @@ Three forms of the clock ECO ran on the new layout's routed database, each follo
 
 - Commit 91c158f took out a balance buffer when its latest sink was late and its earliest register stayed above -16 ps after 24 ps, the estimate of a chain link on placement. ``clock_balance_193`` in front of two wait-list unit gate splits saved 34.6 ps instead of 24, and nine lists' place registers went from +9 to -25.5 ps: 62.9 ps of skew at SS (registers 62.2 ps), port registers within 21.1 ps.
 - Commit cf49a63 reads each balance buffer's own routed delay, input to output, before any change and takes that as its saving, leaves macro pins taken early to the delay buffers that follow, and tried an ICGx4 in place of a late ICGx1 or ICGx2 gate within 40 um of its buffer, kept where the timer found the gate buffer's output at least 3 ps earlier. It resized 30 gates (3.3 to 25.4 ps earlier) and took out no balance buffer, since the resized branches counted as mended. Skew came to 56.4 ps at SS (registers 50.5 ps), and this layout went through the timing ECO, views, the B stepping and a release run of ``rcc``: SIGNOFF FAIL on ``routing``, ``drc`` and ``lvs`` (26 checks passed, ``ir`` among them at 1.72%). The resized place gate of list 47 had grown over two held M2 wires (``net10270`` into the cell, ``net8215`` and ``net8534`` into ``u_wait_list.clk_split11``), and the rerouted balance net ``clock_balance_net_24`` left a corner spacing marker on M2. The ECO route reroutes the nets of changed cells, not the held wires that a grown cell comes to cover.
-- Commit cc8c97c drops the resizing, which had moved no sink at either end of the window: the latest sink was wlm1's read clock and the earliest the scanner's registers with or without it. It gives 11 far gates a buffer beside them, takes out 5 balance buffers (25.8 to 41.1 ps each, registers from +21.4 to +25.6 ps before), adds 16 delay buffers on 9 macro clock pins earlier than -20 ps (the limit was -25 ps before commit 91c158f) and one in front of each of 44 early leaf buffers, and reroutes 140 nets alone.
+- Commit cc8c97c drops the resizing, which had moved no sink at either end of the window: with and without it the latest sink was wlm1's read clock at 394.2 ps and the earliest sink arrived at 337.8 ps. It gives 11 far gates a buffer beside them, takes out 5 balance buffers (25.8 to 41.1 ps each, registers from +21.4 to +25.6 ps before), adds 16 delay buffers on 9 macro clock pins earlier than -20 ps (the limit was -25 ps before commit 91c158f) and one in front of each of 44 early leaf buffers, and reroutes 140 nets alone.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ The balance stage on the new placement left 342 buffers where record 30's left 5
 Flow
 ----
 
-The layout was built at commit cc8c97c: ``make final`` from the scan stage on (synthesis and floorplan unchanged from record 30), then ``make -j3 views b-gds b-synth``. The stages before the clock ECO ran once, on the files of commit 91c158f, whose grid and clock balance are those of cc8c97c; the clock ECO and everything after it ran again at cf49a63 and at cc8c97c.
+The layout was built at commit cc8c97c: ``make final`` from the power grid stage on (synthesis and floorplan unchanged from record 30), then ``make -j3 views b-gds b-synth``. The stages before the clock ECO ran once, on the files of commit 91c158f, whose grid and clock balance are those of cc8c97c; the clock ECO and everything after it ran again at cf49a63 and at cc8c97c.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ Floorplan of the routed block of record 31 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-The figures are from record 31, a new layout of both steppings with an extra M5 pair in the logic channel for the VSS drop and clock balance and clock ECO changes for the skew and the late port register of record 30. `make final`, `views`, `b-gds` and `b-synth` built both steppings to GDS at commit cc8c97c (from the scan stage on; synthesis and floorplan are record 30's), and `make signoff` at the same commit rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending; the target therefore ends with a failing status. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The figures are from record 31, a new layout of both steppings with an extra M5 pair in the logic channel for the VSS drop and clock balance and clock ECO changes for the skew and the late port register of record 30. `make final`, `views`, `b-gds` and `b-synth` built both steppings to GDS at commit cc8c97c (from the power grid stage on; synthesis and floorplan are record 30's), and `make signoff` at the same commit rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending; the target therefore ends with a failing status. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
