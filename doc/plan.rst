@@ -620,7 +620,7 @@ Both 160-bit buses and the 96-bit response cross the macro field from a register
 Power grid
 ~~~~~~~~~~
 
-- M1 and M2 rails follow the rows, and M5 and M6 straps run at the stock pitch of 5.4 um.
+- M1 and M2 rails follow the rows, and M5 and M6 straps run at 10.8 um, the kit's own pitch. The macro halos cut the M5 straps beside the columns, so the logic channel has an extra M5 pair halfway between the regular ones, and no row in it is more than 5.4 um of rail from an M5 pair.
 - M5 straps over each macro join its M4 supply rails.
 - An M7 to M9 mesh carries the supply, and its M9 straps are the block's supply pins. M9 straps run in VDD and VSS pairs at 25 um pitch, so every bump site has a strap of its net within a few microns.
 - Signal routing stays on M1 to M7.
