@@ -157,4 +157,4 @@ From ``build/signoff_own.log``: the four-state reset on the RTL, utilization 57.
 Not run
 -------
 
-The XOR of the A GDS against record 30's is not meaningful, since the layout is new. CI (``.ci/run``) ran on a fresh clone of commit c1dd04a with an empty HOME beside the first release run and passed 7 of 7 in 12 min 17 s; commit c1dd04a holds the grid and clock balance of this layout, and later commits change the clock ECO, which CI does not run, and documents. The B stepping of the cf49a63 layout and the first clock ECO form's layout were not signed off. The IR comparison on record 30's database used sign-off's own VSS script and instance powers copied from that run's folder in a scratch folder; it is a stand-in for a sign-off run, not one.
+The XOR of the A GDS against record 30's is not meaningful, since the layout is new. CI (``.ci/run``) ran on a fresh clone of commit c1dd04a with an empty HOME beside the first release run and passed 7 of 7 in 12 min 17 s, and on a fresh clone of commit 737e174, this record's, with nothing else running, in 7 min 55 s. The B stepping of the cf49a63 layout and the first clock ECO form's layout were not signed off. The IR comparison on record 30's database used sign-off's own VSS script and instance powers copied from that run's folder in a scratch folder; it is a stand-in for a sign-off run, not one.

@@ -66,7 +66,7 @@ Closed:
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 17 of 17 hand-drawn mutants of the patched RTL caught, four of them forms of the B draw's survivors and one the form of the seed 2 draw's survivor in the close pick; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
 - Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (counted by the timer, as sign-off counts them), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
-- CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement. At commit c1dd04a, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 7 of 7 in 12 min 17 s, with a sign-off run of record 31 beside it (at commit 8045d3f, 12 min 24 s). It passed 7 of 7 in 17 min 28 s on a clean clone of commit 7d0da42 with an empty HOME, under the 20-minute aim, with another flow run beside it (record 24, later run); one run of 20 min 11 s on the same commit and 22 min 17 s at commit 51145c1 came before it. Global placement is most of it, and about 12 minutes of that are the placer's two timing-driven rounds, which set the placement of the signed-off block and stay.
+- CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, and `make sim-b`, beside the flow through global placement. At commit 737e174, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 7 of 7 in 7 min 55 s with nothing else running; at commit c1dd04a it passed in 12 min 17 s with a sign-off run of record 31 beside it, and at 8045d3f in 12 min 24 s; later commits change documents only. It passed 7 of 7 in 17 min 28 s on a clean clone of commit 7d0da42 with an empty HOME, under the 20-minute aim, with another flow run beside it (record 24, later run); one run of 20 min 11 s on the same commit and 22 min 17 s at commit 51145c1 came before it. Global placement is most of it, and about 12 minutes of that are the placer's two timing-driven rounds, which set the placement of the signed-off block and stay.
 
 Open:
 
