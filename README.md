@@ -74,7 +74,6 @@ Open:
 - Hold cells are not in the hundreds: 1,705 after the tree and 197 more at global routing. By the pin they delay, 557 are on input port paths (the port budgets count from a reference register, and the hold check pays the 5% derate on both its clock and the capturing one), 436 on shift paths (uncertainty and margin against a short clock-to-QN), 269 at macro pins and the rest on register paths. Records 12 and 16 took them from 7,823 to 1,705 with chains ordered by the clock tree and one buffer behind each gate, and record 21's trial of input capture registers clocked 15 ps early saved only 30.
 - The split unit's pending-gate enables still use the return stage's 128-way table read (+5.9 ps at global routing). The routed block of record 31 closes setup by +5.8 ps after the clock ECO and the timing ECO, so the margin for later ECO rounds rests on that stage.
 - After the ECO route's last pass only a short fails the stage; other rule markers against held wires are left to sign-off's `routing` check. The B stepping's route on record 26's database ends with two end-of-line keep-out markers of that kind; sign-off `routing` of the B layout passed with them. Read by hand on the finished B layout (record 28, section After the release): both sit at a line end of a rerouted net (`net10804` on M2, `u_lookup.l1_combine_enable` on M3), the router's checker over that band of the finished layout reports no marker there, and their other sources were the scratch copy's obstructions, which were not kept, so the held shapes they stood for were not recovered.
-- CI's run time has been near the 20-minute aim: 21 min 48 s and 18 min 33 s in the CI of the last two landings before record 30. Global placement's timing-driven rounds are most of it (record 24).
 - Known weaknesses are listed with the table of runs in runs/.
 
 ## Building
