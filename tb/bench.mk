@@ -33,3 +33,14 @@ sim: bench-build
 	  if grep -E '^BENCH ' $$log | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -Eq 'BENCH FAIL|^ERROR|%Error' $$log; then :; else failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0 || { echo "sim: $$failed runs failed"; exit 1; }
+
+# MUTANTS
+# make sim-mutants builds each mutant of tb/bench_mutants.sh from a copy of the RTL in build/tb/mutants
+# and runs the runs named for it. Every mutant must fail at least one of them.
+BENCH_MUTANTS ?=
+
+.PHONY: sim-mutants
+
+sim-mutants: $(BENCH_FILES) $(BENCH_RTL)
+	BENCH_RTL="$(BENCH_RTL)" BENCH_FILES="$(BENCH_FILES)" THREADS=$(or $(THREADS),4) BENCH_PERIOD=$(BENCH_PERIOD) \
+	  tb/bench_mutants.sh $(BENCH_MUTANTS)

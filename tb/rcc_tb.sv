@@ -850,6 +850,85 @@ module rcc_tb;
     note($sformatf("R7: %0d joins of the hot counter sent single by a forced close", forced));
     if (forced == 0)
       fail("R7: no join of the hot counter went single, so the two lists did not share a way or the blocked close was never forced");
+
+    close_way_choice();
+  endtask
+
+  // WAY CHOICE BESIDE A WAITING CLOSE
+  // Key 3 (A) opens after keys 0 to 2 have taken the next three ways of set 60, and key 4 (J) opens
+  // in set 60 20 cycles later, so both take the same way. Keys 5 to 7 open in empty sets at cycles
+  // 55 to 57 and bring the allocation pointer back to that way. J joins every cycle from 58, so the
+  // close of A waits at the head from cycle 67 and would be forced at 83. Key 8 (N) opens in an empty
+  // set at cycle 75 and joins every cycle up to 114. N must take another way. In A's way its joins
+  // would hold the close of J (head at 87) until forced, and one request of N would go single. The
+  // lists of keys 5 to 7 reach the head at 122, after the last join of N. Cycles count from A's
+  // transfer and hold only while in_ready stays high, so the step checks its own spacing first.
+  task automatic close_way_choice();
+    int sets[9] = '{60, 60, 60, 70, 60, 80, 90, 100, 110};
+    bit [11:0] destination[9];
+    bit [47:0] address[9];
+    longint opened[9];
+    int lists[9];
+    int members[9];
+    longint sent;
+
+    sent = 0;
+    note("R7: a new key opens while a close waits at the head, blocked by joins to its way");
+    set_window(64);
+    push_gap(20);
+    for (int k = 0; k < 9; k++) begin
+      destination[k] = {4'(k + 4), 8'(29 * k + 7)};
+      address[k] = key_address(destination[k], sets[k], 120 + k);
+      opened[k] = -1;
+      lists[k] = 0;
+      members[k] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      push_request(4'h2, destination[k], address[k], add_operand());
+    push_gap(19);
+    push_request(4'h2, destination[4], address[4], add_operand());
+    push_gap(34);
+    for (int k = 5; k < 8; k++)
+      push_request(4'h2, destination[k], address[k], add_operand());
+    repeat (17)
+      push_request(4'h2, destination[4], address[4], add_operand());
+    repeat (40)
+      push_request(4'h2, destination[8], address[8], add_operand());
+    wait_ingress();
+    drain(3000);
+
+    // Port events of each key
+    foreach (model.requests[i])
+      for (int k = 0; k < 9; k++)
+        if (opened[k] < 0 && model.requests[i].word == word_of(destination[k], address[k]))
+          opened[k] = model.requests[i].cycle;
+    foreach (model.lists[i])
+      for (int k = 0; k < 9; k++)
+        if (model.lists[i].word == word_of(destination[k], address[k])) begin
+          lists[k]++;
+          members[k] += model.lists[i].members.size();
+          if (k == 3)
+            sent = model.lists[i].sent_cycle;
+        end
+    note($sformatf("R7: J and N opened %0d and %0d cycles after A, the merged add of A was sent %0d cycles after N opened",
+                   opened[4] - opened[3], opened[8] - opened[3], sent - opened[8]));
+    note($sformatf("R7: N went out as %0d crossbar requests for %0d members, J as %0d for %0d",
+                   lists[8], members[8], lists[4], members[4]));
+    if (opened[4] - opened[3] != 20 || opened[8] - opened[3] != 75) begin
+      fail("R7 way choice: J or N did not open 20 and 75 cycles after A, so the step's timing did not hold");
+      return;
+    end
+    // The merged add of A leaves 5 cycles after N's transfer when N's allocation frees the port, about
+    // 13 when the close is forced and before N when J does not share its way
+    if (lists[3] != 1 || sent <= opened[8] || sent > opened[8] + 8) begin
+      fail("R7 way choice: the close of A did not wait at the head, blocked by J, until N opened");
+      return;
+    end
+
+    // Way of N
+    if (lists[8] != 1 || members[8] != 40)
+      fail($sformatf("R7 way choice: N went out as %0d crossbar requests, so its list took the way of the head close candidate and its joins held a close of that way until forced",
+                     lists[8]));
   endtask
 
   task automatic run_config();
