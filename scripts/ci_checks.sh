@@ -83,6 +83,7 @@ rm -f build/ci_background.txt build/ci_*.log.result
 background "sign-off: lock, design, bench, coverage, mutants" function function_checks
 background "bench with the clock gate check" bench make sim THREADS="$BENCH_THREADS"
 background "B stepping bench on the patched RTL" bench_b make sim-b THREADS="$BENCH_THREADS"
+background "hand-written mutants of the A RTL" mutants make sim-mutants THREADS="$BENCH_THREADS"
 step "flow through global placement" flow_steps
 background "floorplan and scan targets" floorplan make check-floorplan
 background "four-state reset simulation" reset make check-reset
