@@ -14,7 +14,7 @@ export ECO_B_ROUTE
 B_OPENROAD = /usr/bin/time -f '%e' -o $(B_BUILD)/logs/$(1).seconds \
 	openroad -no_init -no_splash -exit -threads $(B_THREADS) -log $(B_BUILD)/logs/$(1).log $(2)
 
-.PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-timing b-signoff-logic b-checks b-views \
+.PHONY: b-eco b-eco-fault b-netlist b-gds b-xor b-xor-fault b-synth b-scan b-reset b-electrical b-timing b-signoff-logic b-checks b-views \
 	b-route-check b-route-check-fault
 
 define need_file
@@ -121,6 +121,9 @@ b-reset: $(B_BUILD)/6_final.v
 	$(call need_python,b-reset)
 	python3 scripts/reset_four_state.py --name b-reset --netlist $< --work $(B_BUILD)/own/reset
 
+b-electrical: $(B_BUILD)/6_final.odb
+	@$(MAKE) --no-print-directory check-electrical OWN_DB=$< OWN_DIR=$(B_BUILD)/own
+
 # TIMING THROUGH THE SPARES
 # Setup at the slow corner and hold at the fast one, from the flow's own
 # extraction. The ECO's nets must be routed, so B_TIMING_DB names a routed B
@@ -142,7 +145,7 @@ b-signoff-logic: $(B_BUILD)/6_final.odb $(B_BUILD)/6_final.gds
 	  --only $(B_SIGNOFF_ONLY) --out build/signoff/b_logic -j 2
 
 b-checks:
-	@failed=0; for target in b-xor b-xor-fault b-eco-fault b-route-check b-route-check-fault b-scan b-reset; do \
+	@failed=0; for target in b-xor b-xor-fault b-eco-fault b-route-check b-route-check-fault b-scan b-reset b-electrical; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed = 0 ]; then echo "CHECK PASS b-checks"; else echo "CHECK FAIL b-checks, $$failed failed"; exit 1; fi

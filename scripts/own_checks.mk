@@ -14,7 +14,7 @@ OWN_DB         ?= $(BUILD)/6_final.odb
 OWN_TIMEOUT    ?= 1200
 L1_COMBINE_NET ?= u_lookup.l1_combine_enable
 
-OWN_CHECKS := check-utilization check-slvt check-spares check-clock check-l1-slack \
+OWN_CHECKS := check-utilization check-slvt check-spares check-clock check-electrical check-l1-slack \
 	check-scan-final check-reset-gates-final check-idle-power
 
 .PHONY: check-reset check-reset-gates check-scan check-accept-equiv check-eco-route own-checks report-idle-power $(OWN_CHECKS)
@@ -135,6 +135,31 @@ check-clock:
 	  test -f $(OWN_DIR)/clock/$$corner.txt && sed "s/^/$${corner}_/" $(OWN_DIR)/clock/$$corner.txt >> $(OWN_DIR)/clock/report.txt; \
 	done; \
 	if [ $$failed = 0 ]; then echo "CHECK PASS clock"; else echo "CHECK FAIL clock"; exit 1; fi
+
+# Slew, capacitance and fanout against the Liberty and the SDC as written, in
+# both modes at every corner, one session each. The first session extracts a
+# routed database for the other five, which then run side by side.
+ELECTRICAL_RUNS := func,slow shift,slow func,typical shift,typical func,fast shift,fast
+
+check-electrical:
+	$(call own_copy,electrical)
+	@rm -f $(OWN_DIR)/electrical/*.log $(OWN_DIR)/electrical/parasitics.spef
+	@$(OWN_VERDICT); \
+	session() { \
+	  { CHECK_SOURCE=$(OWN_DB) CHECK_DB=$(OWN_DIR)/electrical/database.odb CHECK_MODE=$$1 CHECK_CORNER=$$2 \
+	    CHECK_SPEF=$(OWN_DIR)/electrical/parasitics.spef CHECK_REPORT=$(OWN_DIR)/electrical/$$1_$$2.txt \
+	    timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads $$3 scripts/check_electrical.tcl 2>&1; \
+	    echo "exit $$?"; } > $(OWN_DIR)/electrical/$$1_$$2.log; \
+	}; \
+	first=$(firstword $(ELECTRICAL_RUNS)); session $${first%,*} $${first#*,} $(THREADS); \
+	for run in $(wordlist 2,99,$(ELECTRICAL_RUNS)); do session $${run%,*} $${run#*,} 2 & done; wait; \
+	failed=0; \
+	for run in $(ELECTRICAL_RUNS); do \
+	  mode=$${run%,*}; corner=$${run#*,}; \
+	  verdict electrical-$$mode-$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac) \
+	    $(OWN_DIR)/electrical/$${mode}_$$corner.log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed = 0 ]; then echo "CHECK PASS electrical"; else echo "CHECK FAIL electrical, $$failed of 6 sessions"; exit 1; fi
 
 check-idle-power:
 	$(call need_python,idle-power)
