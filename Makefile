@@ -149,7 +149,7 @@ place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_func_summary.txt $(BUILD)/r
 
 # CLOCK TREE
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$< flow/cts_tree.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/cts_tree.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_nets.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES),)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call OPENROAD,4_cts_tree,flow/cts_tree.tcl)

@@ -225,6 +225,29 @@ proc driver_of {iterm} {
   return NULL
 }
 
+# A gate drives the wire to its output buffer itself, and the clock tree
+# stage sized the gates on placement estimates. On record 32's layout one
+# such wire, 66 um behind an ICGx3, still reached 92.7 ps at SS once routed,
+# over the SDC's clock path limit of 90 ps. Gates whose output, or whose
+# buffer's input, is over gate_slew_limit_ps at SS are found here, before
+# any change, and get a buffer beside the gate below, as a far gate does.
+set gate_slew_limit_ps 80.0
+set slow_gate_wires [dict create]
+foreach cell [dict keys $below] {
+  if {![string match clock_gate_buffer_* $cell]} {
+    continue
+  }
+  set gate [driver_of [[$block findInst $cell] findITerm A]]
+  if {$gate eq "NULL" || ![is_gate $gate]} {
+    continue
+  }
+  set slew [expr {max([get_property [get_pins $cell/A] slew_max],
+                      [get_property [sta::find_pin "[$gate getName]/GCLK"] slew_max])}]
+  if {$slew > $gate_slew_limit_ps} {
+    dict set slow_gate_wires $cell $slew
+  }
+}
+
 set before [eco_snapshot $block]
 remove_fillers
 global_route -start_incremental
@@ -247,6 +270,25 @@ global_route -start_incremental
 # (runs, record 31).
 set far_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set moved 0
+
+proc gate_side_buffer {cell inst gate} {
+  global block far_buffer_master moved below mended
+  incr moved
+  set gate_net [[$inst findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $far_buffer_master "clock_eco_gate_buffer_$moved"]
+  set net [odb::dbNet_create $block "clock_eco_gate_net_$moved"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $net
+  set gate_box [$gate getBBox]
+  $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach sink [dict get $below $cell] {
+    dict set mended $sink 1
+  }
+}
 set removed 0
 foreach cell [lsort -dictionary [dict keys $below]] {
   set inst [$block findInst $cell]
@@ -263,23 +305,21 @@ foreach cell [lsort -dictionary [dict keys $below]] {
   if {$distance <= $far_gate_um} {
     continue
   }
-  incr moved
-  set gate_net [[$inst findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $far_buffer_master "clock_eco_gate_buffer_$moved"]
-  set net [odb::dbNet_create $block "clock_eco_gate_net_$moved"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $gate_net
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $net
-  set gate_box [$gate getBBox]
-  $buffer setLocation [$gate_box xMax] [$gate_box yMin]
-  $buffer setPlacementStatus PLACED
   puts [format "clock ECO: %s (sinks from %+.1f ps) %.1f um from its gate %s gets a buffer beside the gate" \
     $cell [min_offset $cell] $distance [$gate getName]]
-  foreach sink [dict get $below $cell] {
-    dict set mended $sink 1
+  gate_side_buffer $cell $inst $gate
+}
+foreach cell [lsort -dictionary [dict keys $slow_gate_wires]] {
+  set inst [$block findInst $cell]
+  set gate [driver_of [$inst findITerm A]]
+  if {$gate eq "NULL" || ![is_gate $gate]} {
+    continue
   }
+  lassign [inst_xy_um $inst] x y
+  lassign [inst_xy_um $gate] gate_x gate_y
+  puts [format "clock ECO: %s (gate wire at %.1f ps at SS, %.1f um) gets a buffer beside its gate %s" \
+    $cell [dict get $slow_gate_wires $cell] [expr {abs($x - $gate_x) + abs($y - $gate_y)}] [$gate getName]]
+  gate_side_buffer $cell $inst $gate
 }
 foreach cell [lsort -dictionary [dict keys $below]] {
   set inst [$block findInst $cell]
@@ -390,7 +430,7 @@ foreach sink $sinks {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "clock ECO: $moved buffers beside far gates, $removed balance buffers taken out, $added delay buffers added"
+puts "clock ECO: $moved buffers beside far or slow gates, $removed balance buffers taken out, $added delay buffers added"
 
 # LEGALIZATION
 # Every cell that is not new or moved is locked.

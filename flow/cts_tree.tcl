@@ -28,7 +28,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 source flow/clock_nets.tcl
+source flow/clock_slew.tcl
+clock_slew_repair tree
 source flow/clock_balance.tcl
+clock_slew_repair balance
 
 # SCAN CHAINS AFTER THE TREE
 # Stitched again by leaf, now that the leaves exist.
