@@ -540,4 +540,4 @@ include eco/bench.mk
 include eco/b.mk
 
 # The B stepping's sign-off runs its bench from the patched copy.
-signoff: $(B_BENCH_DIR)/patched
+signoff signoff-record: $(B_BENCH_DIR)/patched
