@@ -632,6 +632,8 @@ Clock tree
 
 The ``clk`` pin is in the middle of the north edge above the channel. The root buffer is near the die centre in the channel, and a balanced trunk runs down the channel and out to both edges. The macro clock pins hang on the register tree behind their clock gates, not on a tree of their own. Port registers on both edges must be within 30 ps of the mean clock arrival, because the port budgets count from it.
 
+Every pin of the clock tree must stay within the SDC's 90 ps transition at all three corners. The timer does not apply the SDC's clock path limit, so the flow holds it itself. The clock tree stage sizes up any tree driver whose net has a pin over 75 ps at SS on placement estimates, and where the driver is already the largest it splits the loads or puts a repeater halfway along the wire. On the routed database the clock ECO puts a buffer beside any gate whose wire to its output buffer is over 80 ps at SS. ``make check-electrical`` judges every clock path pin against the SDC in both modes.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -357,6 +357,15 @@ Each row is one run of the flow, with 8 threads, from a clean build folder unles
      - 0
      - 0 (router, all ECO routes, sign-off ``routing``)
      - 67,925 cells, 57.0%; SIGNOFF PASS under ``--release`` for ``rcc`` and ``rcc_b``; VSS IR 1.72%; own clock check 56.5 ps skew, port registers within 20.4 ps; idle power at SS (20.1%) fails, in pending
+   * - clock path slew held to the SDC's 90 ps, way choice beside a waiting close: a new layout (record 32)
+     - 1282312 (build), 6535c32 (sign-off)
+     - both steppings to GDS, record and release runs, own checks
+     - 5.8
+     - 0
+     - 5.1
+     - 0
+     - 0 (router, all ECO routes, sign-off ``routing``)
+     - 67,778 cells, 57.0%; SIGNOFF PASS under ``--release`` for ``rcc`` and ``rcc_b``; no clock path pin over 90 ps at any corner (85.7 ps worst, at SS); own clock check 52.6 ps skew, port registers within 23.3 ps; idle power at SS (19.7%) fails, in pending
 
 Records
 -------
@@ -392,8 +401,9 @@ Records
 - 29: release 2.1: one ``make signoff`` from a fresh clone and an empty build folder at commit 8c867b9 builds both steppings (record 26's databases byte for byte) and gives SIGNOFF PASS under ``--release`` for both with every own check passing, exit 0 in 4 h 42 min.
 - 30: a close or the walk that loses 16 freed queue entries to the ingress channel holds ``in_ready`` low until it takes one, for merged adds and further members starved by a full-rate stream (bench claims phases, failing before the change); shift mode constrained so that every register is timed; idle power judged at SS, where it misses (21.6%); a new layout of both steppings with a second timing ECO round, in which VSS static IR misses by 0.02 points.
 - 31: the VSS drop traced to the rails of the channel's rows, which reached one M5 pair, and an extra pair there (3.02% to 1.72%); the late clock branches of record 30 traced to a BUFx4 before 14 gates, buffers beside gates 20 to 33 um away and a balance buffer kept for a shared write clock, and the balance stage and clock ECO changed; three clock ECO forms on the new layout, the second of which shorted a resized gate to held wires; a new layout of both steppings signed off with skew 56.5 ps at SS.
+- 32: clock path pins over the SDC's 90 ps at all three corners on record 31's layout, which neither the timer's own limit list nor sign-off's ``electrical`` check shows: ``make check-electrical``, a clock slew stage at the tree (sizing, splits, repeaters) and a slow-gate rule in the clock ECO; a bench step for the way preference beside a waiting close, caught by ``make sim-mutants`` with the preference removed; a new layout of both steppings.
 
-The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed, figures/final_35ae9fd.png, figures/floorplan_35ae9fd.png and the excerpts named after 6d5afb1 from record 30, and figures/final_cc8c97c.png, figures/floorplan_cc8c97c.png and the excerpts named after cc8c97c from record 31. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
+The picture figures/place_c1a8232.png and the excerpts in reports/ named after c1a8232 come from the run of record 04, figures/cts_ea34547.png and the excerpts named after ea34547 from the run of record 06, the excerpts named after c26ecf5 (written by scripts/report_excerpts.py) from the run of record 09, and figures/final_a54acdd.png, figures/floorplan_a54acdd.png and the excerpts named after a54acdd from the run of record 10. figures/final_0330e37.png and reports/clock_eco_0330e37.txt come from the chain of record 26 and its sign-off run that passed, figures/final_35ae9fd.png, figures/floorplan_35ae9fd.png and the excerpts named after 6d5afb1 from record 30, figures/final_cc8c97c.png, figures/floorplan_cc8c97c.png and the excerpts named after cc8c97c from record 31, and figures/final_1282312.png, figures/floorplan_1282312.png, the excerpts named after 1282312 and reports/electrical_30c1bb5.txt (record 31's layout rebuilt at 30c1bb5) from record 32. Records 12 and 13 have no finished route, so they have no layout picture; the excerpts named after 37498ad come from record 13's global routing and from the snapshot after its router's iteration 0.
 
 Known weaknesses
 ----------------
@@ -402,7 +412,7 @@ Known weaknesses
 - The interface note's close bound has two parts, the merged add queued by ``E + 23 + 17T`` and sampled by the crossbar by ``E + 23 + 25T``. The bench sees only the crossbar side, so it checks the second alone, with ``T`` taken as the longest gap between flits of the phase.
 - The claims phases end the ``resources`` run rather than standing as a run of their own, because sign-off takes at most 12 bench runs and the B stepping's bench already has 12. They start with a reset, so nothing of the resources phases carries into them.
 - The ECO stages reroute the nets of the cells they add, move or resize, not the held wires that a resized cell comes to cover. In record 31 a place gate resized from ICGx1 to ICGx4 by a trial form of the clock ECO shorted two held M2 wires, which sign-off ``routing`` and ``lvs`` found; the clock ECO no longer resizes, but the timing ECO still does (two cells on record 31), and only the sign-off checks would find such a short.
-- The skew over all sinks on record 31 is 56.5 ps at SS against the project's own 60 ps. Its latest sink is wlm1's read clock, 36.5 ps after the register mean, behind an ICGx5 read gate (the largest of the family the flow uses) and a balance chain that also clocks registers; its earliest are the scanner's registers at -19.9 ps. The clock ECO takes a balance buffer's saving as the buffer's own routed delay and does not model the load its loads add to the net they join.
+- The skew over all sinks on record 32 is 52.6 ps at SS against the project's own 60 ps, with the latest sink 32.2 ps after the register mean and the earliest 20.4 ps before it. On record 31 it was 56.5 ps, and its latest sink was wlm1's read clock, 36.5 ps after the register mean, behind an ICGx5 read gate (the largest of the family the flow uses) and a balance chain that also clocks registers, and its earliest were the scanner's registers at -19.9 ps. The clock ECO takes a balance buffer's saving as the buffer's own routed delay and does not model the load its loads add to the net they join.
 - The timing ECO repairs on the extraction of the database before it, and its reroute moves the parasitics of the nets it touches. On record 30 the first round took one input port path from +19.7 to -3.9 ps of hold at SS. A second round on the first one's extraction mended it, and its own 8 rerouted nets were checked only by the final extraction and sign-off.
 - The ECO route (``flow/eco_route.tcl``) routes in a scratch copy where every other wire is an obstruction. After its last pass a short fails the stage, since record 26 found one that the loop had copied into the chain, but other rule markers against those obstructions are listed and left to sign-off's ``routing`` check; the B stepping's route on record 26's database ends with two end-of-line keep-out markers, with which sign-off ``routing`` of the B layout passed. Read by hand on the finished layout (record 28), neither is found there by the router's checker; the held shapes that the scratch copy's obstructions stood for were not recovered.
 - The project's clock check counted 798 port registers and the sign-off command 826. The own check now finds them with the timer, registers that start or end a timed path at a port, scan chain ends included, and counts 826 on record 10's database with ``slot_free_count[5]_reg`` worst at 30.4 ps, as the command does. The two lists were compared by count and worst register, not name by name.
@@ -438,6 +448,8 @@ Known weaknesses
        - 12, 104
 
   The other survivors of the three draws change only values that the interface note leaves undefined (flits while valid is low) or states that no reader distinguishes, and 12 and 104 only open a clock gate more often (above). The seed 3 draw and the B stepping's sign-off draw were not rerun.
+- The timer of this OpenROAD does not apply the SDC's ``set_max_transition -clock_path``, and sign-off's ``electrical`` check passed record 31's layout with 37 clock path pins over 90 ps at SS (record 32). ``make check-electrical`` stands in with its own walk of the clock paths. The flow holds the limit with the clock slew stage on placement estimates and the clock ECO's rule for gate wires on the routed extraction. A routed tree net over the limit that is not a gate's wire would be found by the check but not mended by the flow, and the targets (75 ps and 80 ps at SS) were set from two layouts.
+- The hand-written mutants of ``make sim-mutants`` hold one fault so far, the way preference of record 32. The sign-off command's own draw has not drawn that line, so its mutant count says nothing about it.
 - Under scarce crossbar credits a close can wait thousands of cycles behind single requests (about 3,600 seen), because a close needs two free egress entries and ``in_ready`` takes every entry that frees up. The wait ends when list IDs run out, and no rule of the specification is broken.
 - The Murphi pipeline model holds one waiting close, leaves out slot numbers and links, and lets ages saturate instead of wrapping at 128 (the Snakefly-RCC protocol models note lists the rest).
 - The skew over all sinks is over the project's own 60 ps bound: 124.5 ps at SS on record 20's routed database, 83.7 ps over registers alone. Record 21 finds the late sinks behind bank gates placed far from their registers and the early ones at three macro clock pins. Its best trial reaches 81.9 ps at global routing but leaves a port register 32.0 ps from the mean and a hold miss of -23.0 ps, so it was not taken. The clock ECO of record 25 reaches 56.9 ps at SS on the routed database, but it is not in the chain to GDS until a sign-off run of it passes.
