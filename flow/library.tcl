@@ -89,7 +89,9 @@ proc read_mode {mode} {
   puts "read $sdc"
 
   # Sign-off bars clock slew at 60 ps at the typical corner, under the SDC's
-  # 90 ps. The flow holds the clock path to that bar at every corner it loads.
+  # 90 ps. This OpenSTA does not apply a clock path limit in its checks or in
+  # repair, so flow/clock_slew.tcl and the clock ECO hold the clock paths to
+  # the SDC's 90 ps instead (runs, record 32).
   set_max_transition -clock_path $::clock_slew_ps [all_clocks]
 }
 

@@ -8,7 +8,7 @@ Floorplan of the routed block of record 32 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-The figures are from record 32, a new layout of both steppings in which the flow holds every clock path pin within the SDC's 90 ps transition limit, which the timer does not apply and sign-off's `electrical` check does not judge, and which record 31's layout broke at 37 pins at SS. `make global_route` and `make final` built the A stepping at the flow of commit 1282312 from record 31's placement rebuilt at 30c1bb5 (synthesis to placement unchanged), `make -j3 views b-gds b-synth` and `make signoff-record` followed at fb37f37, and `make signoff` at commit 6535c32 rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending, so the target ended with exit status 2 after 50 minutes. `make check-electrical` and `make b-electrical` pass in all six sessions. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The figures are from record 32, a new layout of both steppings in which the flow holds every clock path pin within the SDC's 90 ps transition limit, which the timer does not apply and sign-off's `electrical` check does not judge, and which record 31's layout broke at 37 pins at SS. `make global_route` and `make final` built the A stepping at the flow of commit 1282312 from record 31's placement rebuilt at 30c1bb5 (synthesis to placement unchanged), `make -j3 views b-gds b-synth` and `make signoff-record` followed at fb37f37, and `make signoff` at commit 6535c32 rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending, so the target ended with exit status 2 after 50 minutes. `make check-electrical` and `make b-electrical` pass in all six sessions. Later commits change documents and a comment in flow/library.tcl, which every stage hashes, so `make` after them rebuilds from synthesis; the comment was corrected after the sign-off runs because it stated that the flow held clock slew through the timer, which record 32 found untrue. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
