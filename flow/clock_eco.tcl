@@ -226,11 +226,11 @@ proc driver_of {iterm} {
 }
 
 # A gate drives the wire to its output buffer itself, and the clock tree
-# stage sized the gates on placement estimates. On record 32's layout one
-# such wire, 66 um behind an ICGx3, still reached 92.7 ps at SS once routed,
-# over the SDC's clock path limit of 90 ps. Gates whose output, or whose
-# buffer's input, is over gate_slew_limit_ps at SS are found here, before
-# any change, and get a buffer beside the gate below, as a far gate does.
+# stage sizes the gates on placement estimates, which can read a routed gate
+# wire about a quarter low (runs, record 32). Gates whose output, or whose
+# buffer's input, is over gate_slew_limit_ps at SS on the routed extraction
+# are found here, before any change, and get a buffer beside the gate below,
+# as a far gate does, to keep the SDC's 90 ps clock path limit.
 set gate_slew_limit_ps 80.0
 set slow_gate_wires [dict create]
 foreach cell [dict keys $below] {

@@ -1,9 +1,10 @@
 # CLOCK SLEW
 # The timer in this OpenROAD ignores set_max_transition -clock_path, so
-# repair_design never sees a clock pin over the SDC's 90 ps and the tree
-# came out with gates and long leaf wires up to 156 ps at SS once routed
-# (runs, record 32). Each driver of the tree whose net has a pin above
-# clock_slew_repair_ps at the slow corner is sized up within its family.
+# repair_design never sees a clock pin over the SDC's 90 ps. Gates far from
+# their output buffers and long upper nets of the register tree exceed it
+# unless sized or buffered here (runs, record 32). Each driver of the tree
+# whose net has a pin above clock_slew_repair_ps at the slow corner is sized
+# up within its family.
 # Where the driver is already the largest, a net with several loads has them
 # split between buffers at their centres, and a net with one load, or the
 # clock port's own net, gets a repeater halfway along its wire.
