@@ -8,7 +8,7 @@ Floorplan of the routed block of record 32 (die 118.1 x 236.0 um, west and east 
 
 ## Targets and results
 
-The figures are from record 32, a new layout of both steppings in which the flow holds every clock path pin within the SDC's 90 ps transition limit, which the timer does not apply and sign-off's `electrical` check does not judge, and which record 31's layout broke at 37 pins at SS. `make global_route` and `make final` built the A stepping at the flow of commit 1282312 from record 31's placement rebuilt at 30c1bb5 (synthesis to placement unchanged), `make -j3 views b-gds b-synth` and `make signoff-record` followed at fb37f37, and `make signoff` at commit 6535c32 rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending, so the target ended with exit status 2 after 50 minutes. `make check-electrical` and `make b-electrical` pass in all six sessions. Later commits change documents and a comment in flow/library.tcl, which every stage hashes, so `make` after them rebuilds from synthesis; the comment was corrected after the sign-off runs because it stated that the flow held clock slew through the timer, which record 32 found untrue. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
+The figures are from record 32, a new layout of both steppings in which the flow holds every clock path pin within the SDC's 90 ps transition limit, which the timer does not apply and sign-off's `electrical` check does not judge, and which record 31's layout broke at 37 pins at SS. `make global_route` and `make final` built the A stepping at the flow of commit 1282312 from record 31's placement rebuilt at 30c1bb5 (synthesis to placement unchanged), `make -j3 views b-gds b-synth` and `make signoff-record` followed at fb37f37, and `make signoff` at commit 6535c32 rebuilt nothing and ran `signoff run --release` for `rcc` and `rcc_b` with the own checks beside them. Both release runs end **SIGNOFF PASS** (`rcc` 29 checks, `rcc_b` 30), and every own check passes but idle power at SS, which stands in signoff/pending, so the target ended with exit status 2 after 50 minutes. `make check-electrical` and `make b-electrical` pass in all six sessions. Later commits change documents and comments in flow/library.tcl, which every stage hashes, flow/clock_slew.tcl and flow/clock_eco.tcl, so `make` after them rebuilds from synthesis. The library comment stated that the flow held clock slew through the timer, which record 32 found untrue. Timing figures are sign-off's, on extracted wires with 5% OCV. Figures that rest on the macro's typical-only timing and power view are estimates.
 
 | Target (specification) | Measured, A stepping | Run |
 |---|---|---|
@@ -69,7 +69,7 @@ Closed:
 - Scan chains ordered by the clock tree (2,672 hold cells after the tree against 7,823 before the ordering in record 12, and 1,705 with the tree of record 16).
 - The B stepping's two changes as patches on a copy of the RTL (`make b-rtl`: saturating add in 1 gate, sticky error flag in 2 gates and a spare flop), its bench and model as patches (`make sim-b`: the ten A runs and two B runs pass; both B runs fail on the A RTL; 17 of 17 hand-drawn mutants of the patched RTL caught, four of them forms of the B draw's survivors and one the form of the seed 2 draw's survivor in the close pick; eco/README.rst and eco/README-bench.rst), and the metal ECO on the routed A database (`make b-eco`: 4 spare cells, 11 nets, its 10 nets rerouted alone).
 - Own checks under make, each seen to fail once on a bad input: four-state reset on RTL and netlists, scan shift through every chain, floorplan and scan targets, utilization, SLVT share, spares, clock skew and port registers (counted by the timer, as sign-off counts them), slew, capacitance and fanout against the Liberty and the SDC as written in both modes at every corner (sign-off's `electrical` check does not apply the SDC's clock path limit, record 32), L1 slack for the B stepping, and idle against busy power (`make own-checks`).
-- CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, `make sim-b` and `make sim-mutants`, beside the flow through global placement. At commit ff06263, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 8 of 8 in 9 min 24 s, with a sign-off run of record 32's B stepping beside it; later commits change documents, the pending list and the recorded figures only. At commit 737e174, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 7 of 7 in 7 min 55 s with nothing else running; at commit c1dd04a it passed in 12 min 17 s with a sign-off run of record 31 beside it, and at 8045d3f in 12 min 24 s; later commits change documents only. It passed 7 of 7 in 17 min 28 s on a clean clone of commit 7d0da42 with an empty HOME, under the 20-minute aim, with another flow run beside it (record 24, later run); one run of 20 min 11 s on the same commit and 22 min 17 s at commit 51145c1 came before it. Global placement is most of it, and about 12 minutes of that are the placer's two timing-driven rounds, which set the placement of the signed-off block and stay.
+- CI (`make ci`) with coverage and mutants from the RTL freeze on, `make sim` with the clock gate and idle checks, `make sim-b` and `make sim-mutants`, beside the flow through global placement. At commit ff06263, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 8 of 8 in 9 min 24 s, with a sign-off run of record 32's B stepping beside it; later commits change documents, the pending list, the recorded figures and comments in flow scripts only. At commit 737e174, `env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" HOME=<empty folder> bash -c 'time bash .ci/run'` on a fresh clone with `build/` linked to an empty folder passed 7 of 7 in 7 min 55 s with nothing else running; at commit c1dd04a it passed in 12 min 17 s with a sign-off run of record 31 beside it, and at 8045d3f in 12 min 24 s; later commits change documents only. It passed 7 of 7 in 17 min 28 s on a clean clone of commit 7d0da42 with an empty HOME, under the 20-minute aim, with another flow run beside it (record 24, later run); one run of 20 min 11 s on the same commit and 22 min 17 s at commit 51145c1 came before it. Global placement is most of it, and about 12 minutes of that are the placer's two timing-driven rounds, which set the placement of the signed-off block and stay.
 
 Open:
 
