@@ -45,7 +45,7 @@ The figures are from record 32, a new layout of both steppings in which the flow
 | Scan and reset | shift through every chain and four-state reset on the B netlist | record 32 |
 | Power | 51.3 mW on the busy window at TT (estimate) | record 32 |
 
-signoff/pending lists the one miss above, idle power at SS. The B stepping's patches and metal ECO were redone on the new layout; they apply unchanged, and no ECO script or patch became unneeded. Record 31's layouts are those of commit 30c1bb5, where `make signoff` rebuilds them. The patches that applied to the RTL before commit cf1dd6c, and the A and B layouts of release 2.1 (record 29), are those of commit 5186bac, where `make signoff` rebuilds them; record 30's layouts are those of commit 6d5afb1.
+signoff/pending lists the one miss above, idle power at SS. The B stepping's patches and metal ECO were redone on the new layout; they apply unchanged, and no ECO script or patch became unneeded. Record 31's layouts are those of commit 30c1bb5, whose `make final` rebuilt record 31's A layout in record 32 (same router counts and clock figures). The patches that applied to the RTL before commit cf1dd6c, and the A and B layouts of release 2.1 (record 29), are those of commit 5186bac, where `make signoff` rebuilds them; record 30's layouts are those of commit 6d5afb1.
 
 ## Status
 
