@@ -106,6 +106,8 @@ CI (``.ci/run``) on a fresh clone of commit ff06263 with an empty HOME and an em
 
 ``make signoff`` at commit 6535c32 rebuilt nothing and ran both release runs one after the other with the own checks beside them, in 50 minutes: SIGNOFF PASS under ``--release`` for ``rcc`` (29 checks) and ``rcc_b`` (30 checks), with the record check within 2% of the new runs/signoff.csv (runs/reports/release_record_32_6535c32.txt, excerpts of the A run in runs/reports/final_1282312.txt). Every own check passes on both steppings but idle power at SS, 19.7% (3.472 of 17.630 mW, 20.1% on record 31), which stays in signoff/pending, so the target ended with exit status 2. ``make check-electrical`` and ``make b-electrical`` pass in all six sessions (runs/reports/electrical_1282312.txt). ``make b-timing`` gives the B ECO's nets at least +202.1 ps setup and +32.3 ps hold, and ``make b-checks`` passes with each of its fault cases caught.
 
+A rebuild from a fresh clone of commit 3f7dc79, whose flow files differ from the layout's only in comments, ran ``make final`` from an empty build folder beside the documents. Its placement differs from the layout's in the orientation of one cell (``_072150_``, FS against S), and from there on the router's counts (15,363, 1,465, 728, 13, 2, 2, 0), the clock ECO's skew before (113.5 ps) and its 7, 8 and 5 changes on 123 nets, and the timing ECO's 104 cells on 204 nets repeat this record. It had not reached the GDS when these notes were written, so its final database was not compared.
+
 Not checked
 -----------
 
